@@ -688,8 +688,8 @@ register clears that counter.
      - ``SNS_DATA``
      - RO
      - 0
-     - 9:0 temperature; 23:16 droop; 31 valid. A read that returns valid
-       = 1 acknowledges the sample.
+     - 9:0 temperature; 23:16 droop; 31 valid (a new sample since the last
+       read that returned valid = 1; that read clears it)
    * - 0x108
      - ``ALARM_THRESH``
      - RW
@@ -785,9 +785,10 @@ and trim.
 
 A sensor reset (``sns_rst_n``) alone clears the registers beside the sensor,
 so the sensor sees enable and trim at 0 during the reset. The held sample
-is marked invalid from the assertion until the next sample arrives. After
-the release the current ``SNS_CTRL`` enable and trim are sent to the sensor
-again, without a write to ``SNS_CTRL``.
+is marked invalid within three ``ctl_clk`` cycles of the assertion, and
+stays invalid until the next sample arrives. After the release the current
+``SNS_CTRL`` enable and trim are sent to the sensor again, without a write
+to ``SNS_CTRL``.
 
 8. Sensor
 =========
@@ -797,8 +798,12 @@ and gives a 10-bit temperature code and an 8-bit droop code with a valid
 flag, all timed to ``sns_clk``. Each ``SNS_CTRL`` write is sent to the
 sensor; enable and trim reach its pins within 8 ``sns_clk`` cycles.
 
-A sample is taken into ``SNS_DATA`` when no unacknowledged sample is held;
-samples that arrive while one is held are dropped. ``ot_alarm`` is set when
-a sample with a temperature at or above ``ALARM_THRESH`` is taken and
-cleared when a sample below it is taken. The sensor's pins and timing are
-given in the plan.
+Every sample reaches the control domain, whether or not software has read
+the previous one. ``SNS_DATA`` holds the most recent sample, and its valid
+bit is set when a sample arrives and cleared by a read that returns it set.
+``ot_alarm`` is evaluated on every sample: it is set by a sample with a
+temperature at or above ``ALARM_THRESH`` and cleared by a sample below it,
+so the alarm follows the temperature without any software access. A write
+to ``ALARM_THRESH`` takes effect at the next sample. A sensor reset alone
+leaves ``ot_alarm`` unchanged until the next sample. The sensor's pins and
+timing are given in the plan.

@@ -1,0 +1,273 @@
+=========================
+Cupid-CQW Design Review
+=========================
+
+1. Scope
+========
+
+The specification of Cupid-CQW was checked against its requirements before
+design work started, by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the hazards of the design itself. Only faults
+that could be shown with a failing case were kept. Findings R1 to R16 came
+from the first pass over the specification. Findings C1 to C6 came from a
+later pass over the specification together with the Cupid-CQW Interface
+Definition.
+
+Each fix now stands in the Cupid-CQW Specification or the Cupid-CQW
+Interface Definition, shortened to Specification and Interface Definition in
+the table, at the section given. A finding is closed when its covering test
+or run has passed on the current design.
+
+2. Findings
+===========
+
+The following table lists every finding with its failing case, severity,
+fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - One-beat messages all on one queue. The successor became head only
+       after the pick, the message-state read and a flag cycle, so releases
+       were five cycles apart and 1,000 messages took about 5,000 cycles.
+     - serious
+     - The link is read at the pick, and a drained successor is issued
+       directly, a three-cycle loop (Specification, section 3.5).
+     - bench run one_queue: kmsg_one_queue_cycles at most 3000. make model,
+       pipeline model (direct issue).
+     - open
+   * - R2
+     - An arm command and a release each read and rewrote the whole
+       context word of one queue. Whichever wrote second undid the other, so
+       either the next completion overwrote the last or an arm and its event
+       were lost.
+     - serious
+     - The release's context stage is the only writer of the context memory.
+       Armed and enabled are per-queue flip-flops, and an arm in the cycle
+       of an event's clear leaves the queue armed (Specification,
+       section 3.5).
+     - bench run control: arm commands and context writes racing releases
+       of one queue. make model, pipeline model.
+     - open
+   * - R3
+     - With only even slots in use, the new entry, the old tail's link and
+       the release read all fell on one message-state bank, three accesses
+       in three cycles, and each collision lost a cycle.
+     - serious
+     - Queue, arm and closed moved to the store's spare bits under their own
+       code, link-valid became a per-slot flag, and the message-state word
+       takes one write and one read per message (Specification, section 4).
+     - bench run even_slots: kmsg_even_slots_cycles at most 3000.
+     - open
+   * - R4
+     - The release latency summed to 16 cycles against 15, once the context
+       read took two cycles and the close path was counted.
+     - serious
+     - The close reads both counts in one pass, a drained head is issued
+       without the pick, and the path was recounted at 13 cycles
+       (Specification, section 5.2).
+     - bench run latency: release_cycles at most 15, with the last response
+       last and with the completion last.
+     - open
+   * - R5
+     - A second response for a drained slot took its count from 0 to
+       0xFFFF. The slot never released, its queue stopped, and credits
+       leaked until both south channels stopped.
+     - serious
+     - A response for a drained slot is counted as an error and not applied,
+       and a close with more responses than writes is logged and drained
+       (Interface Definition, section 5.3).
+     - bench run errors: a duplicate response and an extra response before
+       the close. make model, message model (stray responses).
+     - open
+   * - R6
+     - A sensor reset with the sample toggle at 0 left a stale sample marked
+       valid. Enable and trim driven from ``ctl_clk`` could change within
+       150 ps of a ``sns_clk`` edge at the macro.
+     - serious
+     - Enable crosses through a two-stage synchronizer and trim as held data
+       with a synchronized toggle, both registered on ``sns_clk`` beside the
+       macro. Samples are held until taken, and the synchronized sensor reset
+       clears the valid flag (Specification, section 2.3).
+     - bench run sensor: a sensor reset in mid-sample. signoff timing:
+       sensor arcs in func and shift. signoff crossings.
+     - open
+   * - R7
+     - A routing blockage over the whole sensor footprint left its 27 signal
+       pins without access.
+     - serious
+     - No design-level blockage. The sensor's LEF obstructs M1 to M7 except
+       its pin shapes on one edge (Specification, section 6.3).
+     - CI floorplan check, which must fail on a wire drawn over the sensor.
+       signoff routing and lvs.
+     - open
+   * - R8
+     - East of the sensor the macros alone draw about 1.3 W/mm2. With VDD
+       and VSS on one 50 um bump pitch, each rail's feeds were 70 um
+       apart and the drop was estimated at 4.5% against 2.5%.
+     - serious
+     - Each rail is fed on its own M9 straps at most 50 um apart, the nearest
+       core VDD feeds lie within 50 um of the sensor pad, and the drop is
+       checked on the floorplan's grid (Specification, sections 5.7 and 8).
+     - signoff ir. Sensor-supply drop script: at most 2%.
+     - open
+   * - R9
+     - A one-write message whose completion came in the cycle after its last
+       beat. With one more register on the increment path, the close read an
+       issued count of 0 and released before the payload response, and the
+       late increment left the slot's next message undrainable.
+     - serious
+     - Payload and completion control pins sit together near the counters,
+       the increment path has no more registers than the close path, and
+       increments win ties (Specification, section 3.4).
+     - bench run cases: completion in the cycle after the last beat. make
+       model, pipeline model.
+     - open
+   * - R10
+     - The synchronous clear reached the ready registers two edges after the
+       reset port fell, so ready stayed high for two edges.
+     - minor
+     - The asynchronously asserted synchronizer output forces the domain's
+       ready and valid outputs low. A control reset is asserted only with
+       the control fabric's reset or while the fabric is idle
+       (Specification, section 2.2).
+     - bench runs core_reset, ctl_reset and sensor: no handshake after the
+       reset is asserted.
+     - open
+   * - R11
+     - A context write at cycle 10 of the initialization sweep returned OKAY
+       and was then cleared.
+     - minor
+     - The signal that holds ``pay_ready`` low also returns SLVERR
+       (Specification, section 2.2).
+     - bench run core_reset: accesses during initialization and in the
+       first cycle after it.
+     - open
+   * - R12
+     - The arm bit lay outside SEC-DED, so one upset dropped or invented an
+       event.
+     - minor
+     - The queue, arm and closed fields have their own SEC-DED code
+       (Specification, section 4).
+     - bench run errors: error injection into the queue, arm and closed
+       bits.
+     - open
+   * - R13
+     - A wrapped producer index against a free-running enqueue count gave
+       a depth of 16 for an empty queue.
+     - minor
+     - Both are free-running 16-bit counts, and the ring is addressed by the
+       low log2-size bits of the index (Specification, section 4).
+     - bench run control: ring wrap with a depth read.
+     - open
+   * - R14
+     - The sensor was placed at 205 um, but a third of a 620 um die is
+       206.7 um.
+     - minor
+     - The floorplan script derives the centre from the die width
+       (Specification, section 6.3).
+     - CI floorplan check.
+     - open
+   * - R15
+     - 647 north pins in 45 um left about one track per pin.
+     - minor
+     - The ``m_axi_*`` pins spread over the 105 um of the traffic control,
+       and the payload pins lie under the staging columns in bit order
+       (Specification, section 5.6).
+     - CI floorplan check of pin sides. Global-route overflow in the CI
+       flow.
+     - open
+   * - R16
+     - Checking for a disabled queue at the close by reading the context
+       would have taken a third cycle of that memory.
+     - minor
+     - Enabled is a per-queue flip-flop (Specification, section 3.1).
+     - bench run errors: completion for a disabled queue.
+     - open
+   * - C1
+     - A message of 65,540 one-beat writes, 65,530 of them acknowledged when
+       its completion arrives. The 16-bit issued count has wrapped to 4, so
+       the close saw more responses than writes, took the slot as drained
+       and wrote the completion with ten payload writes outstanding. Their
+       late responses then returned the credit early.
+     - serious
+     - The remaining count is issued minus acknowledged modulo 2^16, read as
+       signed, and only a negative value is an error. A new payload write
+       waits while 32,767 are outstanding (Interface Definition,
+       sections 5.2 and 5.4).
+     - bench run stress: 65,540 one-beat writes with ten responses held past
+       the close, and 32,767 writes outstanding.
+     - open
+   * - C2
+     - Queue 7 releases slot 5 into entry 10, is armed, and releases slot 9
+       into entry 11 with an event. The IDs differ, so the bridge may perform
+       slot 9's writes first. The host takes the event, finds entry 10
+       empty and sleeps, and entry 10 then lands without an event.
+     - serious
+     - The bridge performs writes with ``m_axi_awuser`` = 0 in AW order
+       across all IDs (Interface Definition, section 4.3). The bridge's
+       owner must confirm this rule at integration.
+     - bench run reorder: the bridge model reorders every other write of a
+       different ID.
+     - open
+   * - C3
+     - One-beat payload writes on every cycle while a completion waits.
+       Increments win the issued pipeline and responses fill the
+       acknowledge pipeline, so no close enters until the stream pauses. A
+       4 MB message written this way blocks every queue for about 65,000
+       cycles.
+     - serious
+     - After a completion has waited 16 cycles, ``pay_ready`` and
+       ``m_axi_bready`` are held low until it has entered (Interface
+       Definition, section 5.4).
+     - bench run stress: one-beat writes on every cycle, each completion
+       written within 40 cycles.
+     - open
+   * - C4
+     - Trim written twice leaves the control toggle at 0. A sensor reset
+       alone clears the sensor side's toggle, no edge is seen, and the macro
+       runs with trim 0 while ``SNS_CTRL`` reads the programmed value. A
+       control reset alone from the same state leaves the old trim at the
+       macro.
+     - serious
+     - After either reset both sides restart the crossing from a known state
+       and the current ``SNS_CTRL`` is sent again, and no toggle level from
+       before a reset is taken as new (Interface Definition, sections 7.2
+       and 7.3, Specification, section 2.2).
+     - bench run sensor: trim written twice, then a sensor reset. bench run
+       ctl_reset: the same with a control reset.
+     - open
+   * - C5
+     - ``ctl_rst_n`` falls close to a ``ctl_clk`` edge while a queue-context
+       write is passed to the core. The distribution register samples the
+       synchronizer's asynchronous output through one stage, goes
+       metastable, and part of the command clears while its valid stays set,
+       so the core stores base address 0.
+     - serious
+     - The asynchronous output only forces ready and valid low. Synchronous
+       registers take reset through two further plain flip-flops, so
+       assertion is synchronized as well (Specification, section 2.2).
+     - signoff crossings: reset scheme. Four-state reset simulation. bench
+       run ctl_reset: control reset during a queue-context write.
+     - open
+   * - C6
+     - Queue 7 carries 100 messages after a core reset, is disabled and set
+       up again with producer index 0. Its enqueue count stays at 100, so
+       the empty queue reports a depth of 100 and a driver that waits for
+       depth 0 waits forever.
+     - serious
+     - A write-context command loads the enqueue count with the new producer
+       index and is refused unless the list is empty (Interface Definition,
+       section 6.3).
+     - bench run control: a queue that carried 100 messages, disabled and set
+       up again, reads depth 0.
+     - open
