@@ -1,0 +1,142 @@
+# ============================================================================
+# config.mk
+# Flow settings of cqw by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and machine
+# ----------------------------------------------------------------------------
+
+export DESIGN               = cqw
+export TOP                  = cqw_top
+export THREADS              = 6
+export BUILD_DIR            = build/$(DESIGN)
+
+# ----------------------------------------------------------------------------
+# Kit and views
+# ----------------------------------------------------------------------------
+
+FLOW_HOME                   ?= /opt/orfs/flow
+export KIT_DIR              = $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR                 = $(KIT_DIR)/lib/NLDM
+KIT_LEF_DIR                 = $(KIT_DIR)/lef
+
+# The sensor's abstract and timing model
+export SENSOR_VIEWS         ?= views
+
+SRAM_MACROS                 = fakeram_256x128 fakeram7_256x34 fakeregfile_128x64 \
+                              fakeram_256x64 fakeram7_256x32 fakeram7_64x256
+
+export TECH_LEF             = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS            = $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                              $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS           = $(foreach macro,$(SRAM_MACROS),$(KIT_LEF_DIR)/$(macro).lef) \
+                              $(SENSOR_VIEWS)/thermal_sensor.lef
+
+# Slow corner, LVT first so that it gives the units and the flops
+cell_libs                   = $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+                              $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+                              $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+                              $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+                              $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+export SLOW_CELL_LIBS       = $(call cell_libs,LVT) $(call cell_libs,SLVT)
+export SLOW_MACRO_LIBS      = $(foreach macro,$(SRAM_MACROS),$(KIT_LIB_DIR)/$(macro).lib) \
+                              $(SENSOR_VIEWS)/thermal_sensor_ss.lib
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+export RTL_SOURCES          ?= $(sort $(wildcard rtl/*.sv))
+export FUNC_SDC             = constraints/func.sdc
+export SHIFT_SDC            = constraints/shift.sdc
+export SDC_INCLUDE_DIRS     = /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The core width is set from the synthesized cells with their scan flops
+# and taps (13,512 um2) and the macros (25,891 um2) at 52% utilization over
+# the 104.22 um height that the two staging banks and their channel set. The
+# region bounds in x are given for a 620 um core and scale with the width.
+export CORE_WIDTH           = 727.2
+export CORE_MARGIN          = 1.08
+export REGION_WIDTH         = 620
+export PLACE_SITE           = asap7sc7p5t
+export UTILIZATION_TARGET   = 52
+export UTILIZATION_TOLERANCE= 3
+
+export STAGING_REGION       = 50 185
+export SENSOR_REGION        = 197 217
+export TRAFFIC_REGION       = 225 330
+export ENCODER_REGION       = 330 385
+export STORE_REGION         = 385 600
+
+export STAGING_CHANNEL      = 10
+export MACRO_HALO           = 2
+export MACRO_EDGE_MIN       = 14
+export SENSOR_HALO          = 4
+export SENSOR_INSTANCE      = u_sensor
+export SENSOR_MASTER        = thermal_sensor
+export SENSOR_TOLERANCE     = 0.5
+
+# Macro groups: master and instance pattern. Traffic-control columns are
+# filled west to east in this order.
+export STAGING_MACROS       = fakeram7_64x256 u_payload.*
+export STORE_MACROS         = fakeram_256x128 u_cstore.*
+export TRAFFIC_MACROS       = fakeregfile_128x64 u_counters.* \
+                              fakeram7_256x34 u_order.* \
+                              fakeram_256x64 u_release.* \
+                              fakeram7_256x32 u_order.*
+
+# The lane with the queue and arm bits is the highest, nearest traffic control.
+export STORE_LANE_ORDER     = decreasing
+
+export PIN_MIN_TRACKS       = 3
+export PIN_LAYER_NS         = M5
+export PIN_LAYER_WEST       = M4
+export TAP_DISTANCE         = 25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export POWER_NET            = VDD
+export GROUND_NET           = VSS
+export SENSOR_POWER_NET     = VDD_SENSOR
+export PAD_PITCH            = 50
+export PAD_SIZE             = 12
+export MESH_PITCH           = 12.5
+
+# Macro power for the drop estimate, in mW
+export MACRO_POWER          = fakeram_256x128 3.0 fakeram7_64x256 3.0 fakeram7_256x34 1.5 \
+                              fakeregfile_128x64 1.5 fakeram_256x64 1.5 fakeram7_256x32 1.5 \
+                              thermal_sensor 1.5
+
+# ----------------------------------------------------------------------------
+# Placement and routing layers
+# ----------------------------------------------------------------------------
+
+# Signals may use M1 to M7, where M1 carries the cells' pins, so the router
+# starts on M2. M8 and M9 carry supply only.
+export SIGNAL_LAYERS        = M2-M7
+export CLOCK_LAYERS         = M4-M7
+export POWER_LAYERS         = M8 M9
+export PLACE_DENSITY        = 0.62
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_CHAINS          = 8
+export SCAN_FLOP            = DFFHQNx1_ASAP7_75t_L
+export SCAN_CELL            = SDFHx1_ASAP7_75t_L
+export LOCKUP_CELL          = DLLx1_ASAP7_75t_L
+
+# The reset synchronizers' cleared stages stay plain flip-flops, off the
+# chains.
+export SCAN_EXCLUDE         = *reset*.stage1_n* *reset*.stage2_n*
+
+# A chain must not end on a synchronizer's first stage.
+export SCAN_NOT_LAST        = *sync.stage1*
