@@ -437,8 +437,9 @@ Issued and acknowledged payload writes are counted per slot, modulo 2^16.
 At the close the remaining count is issued minus acknowledged, modulo 2^16,
 read as a signed number. A positive value is the number of responses still
 to come; zero drains the slot at once; a negative value is an error
-(section 5.3) and drains the slot at once. A message may have any number of
-payload writes, because section 5.4 keeps fewer than 32,768 outstanding.
+(section 5.3), drains the slot at once and leaves its count at zero. A
+message may have any number of payload writes, because section 5.4 keeps
+fewer than 32,768 outstanding.
 
 5.3 Protocol Errors
 -------------------
@@ -476,7 +477,15 @@ recorded in ``ERR_LOG`` (section 6.4), and has the outcome given.
      - applied as a normal response
 
 A response for an idle slot counts as an acknowledgement of that slot; if
-no write was issued for it, the next close of the slot reports code 6.
+no write was issued for it, the next close of the slot reports code 6. A
+response for a released slot whose own responses have all arrived, while its
+credit waits, is code 5.
+
+A response that answers no write in flight is detected only as above. One
+for a closed slot counts towards its drain, and one for a released slot
+towards its credit, so that slot's completion or credit may then come
+early. The block keeps running in every case, and the ordering rules hold
+again for each slot from its next credit on.
 
 5.4 Flow Control of Counts
 --------------------------
@@ -491,6 +500,7 @@ the range of the counts:
   Beats and responses already accepted are processed first.
 * While 32,767 payload writes are issued and not yet acknowledged, a new
   payload write is not started: ``pay_ready`` is low on its first beat.
+  The count is kept over all slots together, and never falls below zero.
 * ``cpl_ready`` is low while two completions wait.
 
 5.5 Collisions
@@ -717,7 +727,8 @@ SLVERR and does nothing. The commands are listed in the following table.
      - Effect
    * - 1
      - write context
-     - if the queue's list is empty: base, size and producer index from
+     - if the queue holds no accepted completion that is not yet written
+       (its release included): base, size and producer index from
        ``Q_BASE_LO``, ``Q_BASE_HI``, ``Q_SIZE`` and ``Q_INDEX``; the queue's
        enqueue count is set to the same index, so its depth is 0.
        Otherwise SLVERR and nothing changes.
