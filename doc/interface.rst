@@ -501,7 +501,10 @@ the range of the counts:
 * While 32,767 payload writes are issued and not yet acknowledged, a new
   payload write is not started: ``pay_ready`` is low on its first beat.
   The count is kept over all slots together, and never falls below zero.
-* ``cpl_ready`` is low while two completions wait.
+* ``cpl_ready`` is low while two completions wait to enter the count
+  pipelines or three wait to join their lists, and in the cycle after each
+  completion transfer, so at most one completion is accepted every two
+  cycles.
 
 5.5 Collisions
 --------------
@@ -749,8 +752,8 @@ SLVERR and does nothing. The commands are listed in the following table.
 
 The depth of a queue is its enqueue count minus its producer index, modulo
 2^16: the number of accepted completions not yet written. After a core
-reset every queue is disabled and disarmed with depth 0, and its context is
-undefined until written.
+reset every queue is disabled and disarmed with depth 0, and its context
+reads 0 until written.
 
 6.4 Error Logs
 --------------
@@ -775,8 +778,8 @@ A core reset (``rst_n``) is legal only while the transport engine and host
 bridge are in reset too. From its assertion ``pay_ready``, ``cpl_ready``,
 ``crd_valid``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are
 low. Every message and staged beat is dropped. After the release the block
-initializes for 256 cycles, clearing the write counts, queue lists and
-per-queue flags; ``pay_ready`` and ``cpl_ready`` stay low and
+initializes for 256 cycles, clearing the write counts, queue lists, queue
+contexts and per-queue flags; ``pay_ready`` and ``cpl_ready`` stay low and
 ``STATUS.0`` is 1 until it ends. Core-domain registers return to their reset
 values. The first cycle after initialization ends accepts traffic.
 
