@@ -56,11 +56,12 @@ export SDC_INCLUDE_DIRS     = /opt/signoff
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The core width is set from the synthesized cells with their scan flops
-# and taps (13,512 um2) and the macros (25,891 um2) at 52% utilization over
-# the 104.22 um height that the two staging banks and their channel set. The
-# region bounds in x are given for a 620 um core and scale with the width.
-export CORE_WIDTH           = 727.2
+# The outline holds the placed cells with their scan flops and taps and the
+# macros (39,450 um2 at NUM_QUEUES 128) at 52% utilization in a 6:1 strip:
+# 112.86 um (418 rows) by 672.3 um. The height leaves an 18.6 um channel
+# between the two staging banks. The region bounds in x are given for a
+# 620 um core and scale with the width.
+export CORE_WIDTH           = 672.3
 export CORE_MARGIN          = 1.08
 export REGION_WIDTH         = 620
 export PLACE_SITE           = asap7sc7p5t
@@ -73,7 +74,7 @@ export TRAFFIC_REGION       = 225 330
 export ENCODER_REGION       = 330 385
 export STORE_REGION         = 385 600
 
-export STAGING_CHANNEL      = 10
+export STAGING_CHANNEL      = 18.6
 export MACRO_HALO           = 2
 export MACRO_EDGE_MIN       = 14
 export SENSOR_HALO          = 4

@@ -178,9 +178,14 @@ def take_statement(design, section, words):
                 x = previous[0] if x == "*" else float(x) / dbu
                 y = previous[1] if y == "*" else float(y) / dbu
                 if previous:
+                    # Special wires end at their points; ordinary wires
+                    # extend half their width past them.
+                    along = 0.0 if section == "SPECIALNETS" else half
+                    across_x = half if x == previous[0] else along
+                    across_y = half if y == previous[1] else along
                     design["special" if section == "SPECIALNETS" else "wires"].append((name, layer, (
-                        min(x, previous[0]) - half, min(y, previous[1]) - half,
-                        max(x, previous[0]) + half, max(y, previous[1]) + half)))
+                        min(x, previous[0]) - across_x, min(y, previous[1]) - across_y,
+                        max(x, previous[0]) + across_x, max(y, previous[1]) + across_y)))
                 previous = (x, y)
 
 
