@@ -17,7 +17,7 @@ SIGNOFF_CONFIG ?= signoff/cqw.toml
 PLACED_DEF   ?= $(BUILD_DIR)/5_place.def
 EARLY_DEF    ?= $(BUILD_DIR)/4_global.def
 
-.PHONY: all synth floorplan pdn global place ci-flow equiv early model bench \
+.PHONY: all ci synth floorplan pdn global place ci-flow equiv early model bench \
         check-floorplan check-floorplan-bad clean FORCE
 
 all: place
@@ -102,6 +102,9 @@ $(BUILD_DIR)/power_sources.toml $(FEED_POINTS): $(BUILD_DIR)/3_pdn.odb
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+
+ci:
+	scripts/ci.sh
 
 # The flow through global placement, failing on a constraint that matches
 # nothing, an unconstrained endpoint, an unjoined supply or an illegal macro

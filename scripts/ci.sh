@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Checks run on every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed"
+    else
+        failed=$((failed + 1))
+        echo "=== $name: FAILED"
+    fi
+}
+
+# Bench, design rules and mutants on the RTL
+step function signoff run signoff/cqw.toml --only lock,design,bench,mutants \
+    --out build/signoff/ci-function -j 8
+
+# Flow through global placement, its equivalence and its constraints
+step flow make ci-flow
+step equiv make equiv
+step early make early
+step floorplan-check-rejects-bad-input make check-floorplan-bad
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
