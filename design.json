@@ -66,6 +66,7 @@
     "files": [
       "sim/models/cqw_sensor_pkg.sv",
       "tb/cqw_tb_pkg.sv",
+      "tb/cqw_tb_tests.sv",
       "tb/cqw_tb_bridge.sv",
       "tb/cqw_tb_control.sv",
       "tb/cqw_tb_transport.sv",
@@ -87,7 +88,8 @@
       "+test=sensor",
       "+test=stress +seed=1",
       "+test=cases"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/cqw_ref.py",
