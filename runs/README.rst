@@ -1,0 +1,56 @@
+=================
+Cupid-CQW Runs
+=================
+
+1. Run Table
+============
+
+Each run of the flow that decided something is listed in the following
+table, with its record beside this file. Setup figures are at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 3% uncertainty, hold figures at
+the fast corner; before the clock tree, clocks are ideal. Area counts
+standard cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - NUM_QUEUES 256
+     - placement, 727.2 x 104.2 um core
+     - 0
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 39,790
+     - ``r01_first_synthesis.rst``
+   * - r02
+     - NUM_QUEUES 256
+     - crossing and structure checks on the r01 placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r02_reset_crossings.rst``
+   * - r03
+     - NUM_QUEUES 128, reset fix
+     - placement, 672.3 x 112.86 um core
+     - 0 (-42.9 at global placement)
+     - 0 (-951 at global placement)
+     - 10.5 (ideal clocks)
+     - n/a
+     - n/a
+     - 39,309
+     - ``r03_placement.rst``
