@@ -66,13 +66,21 @@ freeze.
      - First synthesis
    * - ``NUM_QUEUES`` chosen
      - 256
-     - **to be filled from the run record**
-   * - Cells
+     - 128
+   * - Cells at 256 queues
      - 48,000
-     - **to be filled from the run record**
-   * - Cell area (um2)
+     - 75,227 (19,047 registers)
+   * - Cells at 128 queues
+     - 46,000
+     - 72,680 (18,560 registers)
+   * - Cell area at 256 queues before scan (um2)
      - 7,500
-     - **to be filled from the run record**
+     - 11,093
+
+The first synthesis gave 51% more cells than the estimate. The 512-bit data
+path is registered at each macro and each long crossing, and the 512 slots
+keep their flags in flip-flops (run record r01). Of the accepted sizes, 128
+queues comes nearest to the estimate, so the block tracks 128 queues.
 
 2. Clocks, Resets and Modes
 ===========================
@@ -182,8 +190,9 @@ The following table lists every crossing between asynchronous domains.
    * - temperature, droop
      - ``sns_clk``
      - ``ctl_clk``
-     - held data qualified by a toggle, answered by a return toggle once
-       software has read the sample, each through a two-stage synchronizer
+     - held data qualified by a toggle, answered by a return toggle as soon
+       as the control side has captured the sample, each through a two-stage
+       synchronizer
    * - restart request and confirmation
      - both ways
      - both ways
@@ -813,8 +822,12 @@ following table gives the resulting outline.
    * - Utilization with the estimate
      - 52.0%
 
-The outline is fixed at RTL freeze from the measured cell area. The height
-stays at 385 rows and the width is recomputed as above. Coordinates in this
+The outline is fixed at RTL freeze from the measured cell area. At 128
+queues the placed cells, taps and macros cover 39,309 um2 (run record r03).
+At 52% and 6:1 this gives a core of 672.3 x 112.86 um (12,450 sites by 418
+rows), a die of 674.46 x 115.02 um and 51.8% utilization. The larger height
+widens the channel between the staging banks from 10 to 18.6 um. The region
+bounds in x of section 5.7 scale with the core width. Coordinates in this
 document are core coordinates unless they are given for the die.
 
 5.6 Pins
