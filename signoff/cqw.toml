@@ -126,14 +126,9 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "ctl_rst_n", "sns_rst_n"]
 to     = ["u_reset_core.stage*", "u_reset_ctl.stage*", "u_reset_sns.stage*",
-          "u_reset_core.assert1_n", "u_reset_ctl.assert1_n", "u_reset_sns.assert1_n"]
-reason = "each reset port is asserted asynchronously at its synchronizer and released through two stages; assertion reaches the synchronous registers through two further stages"
-
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_n", "ctl_rst_n", "sns_rst_n"]
-reason = "in shift mode the reset synchronizers are bypassed and the tester holds the reset ports"
+          "u_reset_core.assert1_n", "u_reset_ctl.assert1_n", "u_reset_sns.assert1_n",
+          "u_sensor_if.u_sync_to_control.stage1[3]"]
+reason = "each reset port is asserted asynchronously at its synchronizer and released through two stages; assertion reaches the synchronous registers through two further stages, and the sensor reset's level reaches the control side through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
