@@ -151,8 +151,198 @@ bench:
 	tools/run_bench.sh
 
 # ----------------------------------------------------------------------------
-# Clock tree, routing, hand-off views and sign-off follow the placement.
+# Clock tree, routing and the final layout
 # ----------------------------------------------------------------------------
+
+LATE_VIEWS     = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS) \
+                 $(FAST_CELL_LIBS) $(FAST_MACRO_LIBS) $(FUNC_SDC) flow/corners.tcl
+CTS_SETTINGS   = $(DONT_USE_CELLS) $(CTS_BALANCE_CLOCKS) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_TOLERANCE) \
+                 $(CTS_BALANCE_STAGES) $(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) \
+                 $(CTS_BUFFERS) $(CTS_BUFFER_DISTANCE) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+                 $(HOLD_BUFFER_PERCENT) $(SLEW_MARGIN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
+ROUTE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) \
+                 $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(SLEW_MARGIN) $(FILL_CELLS) \
+                 $(EXTRACTION_RULES) $(ROUTE_ITERATIONS)
+GDS_SETTINGS   = $(TOP) $(GDS_LAYER_MAP) $(GDS_ALLOW_EMPTY)
+
+.PHONY: cts route final gds picture signoff views
+
+cts: $(BUILD_DIR)/6_cts.odb
+route: $(BUILD_DIR)/7_route.odb
+final: $(BUILD_DIR)/8_final.def
+gds: $(BUILD_DIR)/8_final.gds
+
+$(STAMPS)/cts: $(BUILD_DIR)/5_place.odb $(LATE_VIEWS) flow/cts.tcl FORCE
+	$(call update_stamp,$(CTS_SETTINGS))
+
+$(STAMPS)/route: $(BUILD_DIR)/6_cts.odb $(LATE_VIEWS) flow/route.tcl FORCE
+	$(call update_stamp,$(ROUTE_SETTINGS))
+
+$(STAMPS)/final: $(BUILD_DIR)/7_route.odb $(LATE_VIEWS) flow/final.tcl FORCE
+	$(call update_stamp,$(TOP))
+
+$(STAMPS)/gds: $(BUILD_DIR)/8_final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) \
+               scripts/gds_merge.py FORCE
+	$(call update_stamp,$(GDS_SETTINGS))
+
+$(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts
+	$(call run_layout,flow/cts.tcl,$(BUILD_DIR)/5_place.odb,$(LOGS)/6_cts.log)
+
+$(BUILD_DIR)/7_route.odb: $(STAMPS)/route
+	$(call run_layout,flow/route.tcl,$(BUILD_DIR)/6_cts.odb,$(LOGS)/7_route.log)
+
+$(BUILD_DIR)/8_final.def: $(STAMPS)/final
+	$(call run_layout,flow/final.tcl,$(BUILD_DIR)/7_route.odb,$(LOGS)/8_final.log)
+
+$(BUILD_DIR)/8_final.v: $(BUILD_DIR)/8_final.def
+	@test -f $@
+
+# The fakerams have no layout and the sensor is a black box, so their cells
+# stay empty in the GDS and sign-off compares them at their LEF pins.
+$(BUILD_DIR)/8_final.gds: $(STAMPS)/gds
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(BUILD_DIR)/8_final.def --top $(TOP) \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+		--layer-map $(GDS_LAYER_MAP) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+		--output $@ > $(LOGS)/8_final_gds.log 2>&1 || { tail -20 $(LOGS)/8_final_gds.log; exit 1; }
+
+# Placement picture of the final layout, cells coloured by unit
+picture: $(REPORTS)/8_final.png
+
+$(REPORTS)/8_final.png: $(BUILD_DIR)/8_final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every stage is rebuilt where its inputs changed, then the whole sign-off
+# runs and the project's own checks follow, whatever its verdict.
+SIGNOFF_OUT ?= build/signoff/cqw
+
+signoff: $(BUILD_DIR)/8_final.gds $(BUILD_DIR)/8_final.v
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS); \
+	verdict=$$?; \
+	$(MAKE) own-checks; \
+	checks=$$?; \
+	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR      = $(BUILD_DIR)/views
+VIEW_CORNERS   = slow typical fast
+
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+
+$(VIEWS_DIR)/$(TOP).gds: $(BUILD_DIR)/8_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(BUILD_DIR)/8_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(BUILD_DIR)/8_final.def flow/views.tcl
+	@mkdir -p $(@D)
+	$(call run_layout,flow/views.tcl,$(BUILD_DIR)/8_final.odb,$(LOGS)/views_abstract.log,VIEW_STEP=abstract)
+
+# Each corner's Liberty and parasitics are written in a session that loads
+# that corner alone, or the fast view takes the slow clock-to-output.
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(BUILD_DIR)/8_final.def flow/views.tcl
+	@mkdir -p $(@D)
+	$(call run_layout,flow/views.tcl,$(BUILD_DIR)/8_final.odb,$(LOGS)/views_$*.log,VIEW_STEP=timing VIEW_CORNER=$*)
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Project checks of the targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+
+OWN_DIR          = build/own
+OWN_THREADS      = 3
+FINAL_DEF       ?= $(BUILD_DIR)/8_final.def
+SIGNOFF_OUT     ?= build/signoff/cqw
+FAST_CELL_LIBS  ?= $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
+FAST_MACRO_LIBS ?= $(subst _ss.lib,_ff.lib,$(SLOW_MACRO_LIBS))
+
+# Utilization on the final layout, else on the placement
+UTILIZATION_DEF  = $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
+
+# The latest netlist with stitched chains
+STITCHED_NETLIST = $(firstword $(wildcard $(BUILD_DIR)/8_final.v) $(BUILD_DIR)/5_place.v)
+
+# The specification's supply at SS and its limits
+SS_SUPPLY_V      = 0.63
+SENSOR_DROP_PCT  = 2
+SLVT_SHARE_PCT   = 25
+
+CELL_MODELS      = $(KIT_DIR)/verilog/stdcell
+EXTRACTION_RULES_FILE = $(KIT_DIR)/rcx_patterns.rules
+
+check_utilization = python3 scripts/check_utilization.py --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	--target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE)
+check_vt_share    = python3 scripts/check_vt_share.py --limit $(SLVT_SHARE_PCT)
+check_sensor_drop = python3 scripts/check_sensor_drop.py --supply $(SS_SUPPLY_V) --limit $(SENSOR_DROP_PCT)
+check_clock_tree  = python3 scripts/check_clock_tree.py --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	--slow-libs $(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS) --fast-libs $(FAST_CELL_LIBS) $(FAST_MACRO_LIBS) \
+	--threads $(OWN_THREADS)
+check_scan_flush  = python3 scripts/scan_flush.py --chains $(SCAN_CHAINS) --kit-verilog $(CELL_MODELS) \
+	--macro-models sim/models --threads $(OWN_THREADS)
+check_reset_x     = python3 scripts/reset_xcheck.py --kit-verilog $(CELL_MODELS) --macro-models sim/models
+
+.PHONY: own-checks own-checks-bad own-utilization own-vt-share own-sensor-drop own-clock-tree \
+        own-scan-flush own-reset-xcheck
+
+own-utilization:
+	$(check_utilization) $(UTILIZATION_DEF)
+
+own-vt-share:
+	$(check_vt_share) $(FINAL_DEF)
+
+own-sensor-drop:
+	$(check_sensor_drop) $(SIGNOFF_OUT)
+
+own-clock-tree:
+	$(check_clock_tree) --sdc $(FUNC_SDC) --parasitics extract $(EXTRACTION_RULES_FILE) \
+		--work $(OWN_DIR)/clock_tree $(FINAL_DEF)
+
+own-scan-flush:
+	$(check_scan_flush) --work $(OWN_DIR)/scan_flush $(STITCHED_NETLIST)
+
+own-reset-xcheck:
+	$(check_reset_x) --work $(OWN_DIR)/reset_xcheck $(BUILD_DIR)/5_place.v
+
+# Every check runs whatever the others give, and a log of each is kept.
+OWN_CHECKS = own-utilization own-vt-share own-sensor-drop own-clock-tree own-scan-flush own-reset-xcheck
+
+own-checks:
+	@mkdir -p $(OWN_DIR)
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check > $(OWN_DIR)/$$check.log 2>&1 || failed=$$((failed + 1)); \
+		grep -E '^(PASS|FAIL) ' $(OWN_DIR)/$$check.log || echo "FAIL $$check: no verdict, see $(OWN_DIR)/$$check.log"; \
+	done; \
+	echo "own-checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
+	[ $$failed -eq 0 ]
+
+# Each check must fail on its bad input, for the reason that the input holds.
+own-checks-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	! $(check_utilization) tests/cases/utilization_overfull.def | tee $(OWN_DIR)/bad/utilization.txt
+	grep -q '^FAIL utilization: 78.0%' $(OWN_DIR)/bad/utilization.txt
+	! $(check_vt_share) tests/cases/vt_share_slvt_heavy.v | tee $(OWN_DIR)/bad/vt_share.txt
+	grep -q '^FAIL vt_share: SLVT 40.0%' $(OWN_DIR)/bad/vt_share.txt
+	! $(check_sensor_drop) tests/cases/sensor_drop_high | tee $(OWN_DIR)/bad/sensor_drop.txt
+	grep -q '^FAIL sensor_drop: VDD_SENSOR 3.00%' $(OWN_DIR)/bad/sensor_drop.txt
+	! $(check_clock_tree) --sdc tests/cases/clock_tree_unbalanced.sdc --parasitics estimate $(KIT_DIR)/setRC.tcl \
+		--work $(OWN_DIR)/bad/clock_tree tests/cases/clock_tree_unbalanced.def | tee $(OWN_DIR)/bad/clock_tree.txt
+	grep -q '^  clk at slow: clk_out/CLK' $(OWN_DIR)/bad/clock_tree.txt
+	! $(check_scan_flush) --work $(OWN_DIR)/bad/scan_flush tests/cases/scan_flush_broken.v | tee $(OWN_DIR)/bad/scan_flush.txt
+	grep -q '^FAIL scan_flush: 7 of 8 chains flush' $(OWN_DIR)/bad/scan_flush.txt
+	! $(check_reset_x) --work $(OWN_DIR)/bad/reset_xcheck tests/cases/reset_xcheck_unreset.v \
+		| tee $(OWN_DIR)/bad/reset_xcheck.txt
+	grep -q '^  after rst_n     reset: 1 of 16 control outputs unknown (crd_valid)' $(OWN_DIR)/bad/reset_xcheck.txt
+	@echo "own-checks-bad: every check failed on its bad input"

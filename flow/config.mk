@@ -43,6 +43,16 @@ export SLOW_CELL_LIBS       = $(call cell_libs,LVT) $(call cell_libs,SLVT)
 export SLOW_MACRO_LIBS      = $(foreach macro,$(SRAM_MACROS),$(KIT_LIB_DIR)/$(macro).lib) \
                               $(SENSOR_VIEWS)/thermal_sensor_ss.lib
 
+# Fast corner for hold. The SRAMs have one typical view, which serves both.
+export FAST_CELL_LIBS       = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
+export FAST_MACRO_LIBS      = $(foreach macro,$(SRAM_MACROS),$(KIT_LIB_DIR)/$(macro).lib) \
+                              $(SENSOR_VIEWS)/thermal_sensor_ff.lib
+
+# Typical corner, for the hand-off timing model only
+export TYPICAL_CELL_LIBS    = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+export TYPICAL_MACRO_LIBS   = $(foreach macro,$(SRAM_MACROS),$(KIT_LIB_DIR)/$(macro).lib) \
+                              $(SENSOR_VIEWS)/thermal_sensor_tt.lib
+
 # ----------------------------------------------------------------------------
 # Sources and constraints
 # ----------------------------------------------------------------------------
@@ -141,3 +151,66 @@ export SCAN_EXCLUDE         = *reset*.stage1_n* *reset*.stage2_n*
 
 # A chain must not end on a synchronizer's first stage.
 export SCAN_NOT_LAST        = *sync.stage1*
+
+# ----------------------------------------------------------------------------
+# Clock tree and post-tree repair
+# ----------------------------------------------------------------------------
+
+export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
+
+# The trunk is sized on M5 resistance with BUFx12 stages about 60 um apart.
+export CTS_WIRE_LAYER       = M5
+export CTS_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_BUFFER_DISTANCE  = 60
+export CTS_MAX_SKEW         = 40
+
+# ctl_clk and sns_clk are delayed at their roots to meet clk within the
+# tolerance, in ps.
+export CTS_BALANCE_CLOCKS   = ctl_clk sns_clk
+export CTS_BALANCE_BUFFER   = BUFx2_ASAP7_75t_L
+export CTS_BALANCE_TOLERANCE= 8
+export CTS_BALANCE_STAGES   = 24
+
+# Margins in ps. Hold is repaired at the fast corner with room for the
+# difference between the placement estimate and extracted wires.
+export SETUP_MARGIN         = 0
+export HOLD_MARGIN          = 5
+export HOLD_BUFFER_PERCENT  = 40
+
+# Slew repair keeps 30% in hand. Sign-off's extraction put 142 pins of the
+# scan enable tree up to 13% over the limit where the flow's own estimate
+# after routing had them inside it.
+export SLEW_MARGIN          = 30
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves to the detailed
+# router. At the stock 0.25 on every layer the first global route ended
+# with 460 tracks of overflow, 372 of them on the horizontal layers M4 and
+# M6, which carry the strip's east-west traffic over and between the
+# staging macros. Those two keep 0.1, and M2 keeps the most for pin access.
+export ROUTE_ADJUSTMENTS    = M2 0.25 M3 0.2 M4 0.1 M5 0.2 M6 0.1 M7 0.2
+export ROUTE_ITERATIONS     = 64
+
+# Each threshold flavour needs fill of its own implant.
+fill_cells                  = FILLERxp5_ASAP7_75t_$(1) FILLER_ASAP7_75t_$(1) DECAPx1_ASAP7_75t_$(1) \
+                              DECAPx2_ASAP7_75t_$(1) DECAPx4_ASAP7_75t_$(1) DECAPx6_ASAP7_75t_$(1) \
+                              DECAPx10_ASAP7_75t_$(1)
+export FILL_CELLS           = $(call fill_cells,L) $(call fill_cells,SL)
+export EXTRACTION_RULES     = $(KIT_DIR)/rcx_patterns.rules
+export TAP_CELL             = TAPCELL_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The platform's layer map keeps the cells as instances. The fakerams ship no
+# layout and the sensor is a black box, so their cells stay empty.
+export CELL_GDS             = $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                              $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_LAYER_MAP        = $(KIT_DIR)/KLayout/asap7.lyt
+export GDS_ALLOW_EMPTY      = fake* $(SENSOR_MASTER)
+PYTHON_EXE                  ?= python3

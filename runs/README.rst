@@ -54,3 +54,33 @@ standard cells, taps and macros.
      - n/a
      - 39,309
      - ``r03_placement.rst``
+   * - r04
+     - NUM_QUEUES 128, reset fix
+     - clock trees, setup and hold repaired
+     - -223.7
+     - -1,279
+     - 4.9
+     - n/a
+     - n/a
+     - 41,926
+     - ``r04_clock_tree.rst``
+   * - r05
+     - NUM_QUEUES 128, reset fix
+     - routed, filled, GDS, whole sign-off (FAIL)
+     - -107.6 (-113.8 at sign-off)
+     - -567 (-606 at sign-off)
+     - 0.3 (-19.1 in shift at sign-off)
+     - 12
+     - 295 router, 3 deck
+     - 42,282
+     - ``r05_route_signoff.rst``
+   * - r06
+     - NUM_QUEUES 128, count fix
+     - routed and filled, sign-off not yet run
+     - 15.3
+     - 0
+     - 4.2
+     - 17
+     - 325 router
+     - 42,094
+     - ``r06_route_fixes.rst``

@@ -61,7 +61,7 @@ for prefix, colour in UNITS + [("macro", MACRO_COLOUR), ("sensor", SENSOR_COLOUR
 top.shapes(layers["die"]).insert(db.DBox(*die))
 
 for name, master, x, y, orient in pattern.findall(components):
-    if master not in sizes or master.startswith("TAPCELL"):
+    if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):

@@ -9,10 +9,14 @@ patience = 3
 
 related_clocks = [["clk", "ctl_clk"]]
 
+# The build folder of the layout; -D layout=FOLDER judges another build.
+[vars]
+layout = "build/cqw"
+
 [files]
-synth = "build/cqw/1_synth.v"
-def   = "build/cqw/6_final.def"
-gds   = "build/cqw/6_final.gds"
+synth = "$layout/1_synth.v"
+def   = "$layout/8_final.def"
+gds   = "$layout/8_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
