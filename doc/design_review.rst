@@ -17,7 +17,9 @@ Definition.
 Each fix now stands in the Cupid-CQW Specification or the Cupid-CQW
 Interface Definition, shortened to Specification and Interface Definition in
 the table, at the section given. A finding is closed when its covering test
-or run has passed on the current design.
+or run has passed on the current design. Statuses are those of the bench,
+coverage and mutant runs at commit ee61f16 and of the whole sign-off run
+r05.
 
 2. Findings
 ===========
@@ -44,7 +46,7 @@ fix and the test or run that covers it.
        directly, a three-cycle loop (Specification, section 3.5).
      - bench run one_queue: kmsg_one_queue_cycles at most 3000. make model,
        pipeline model (direct issue).
-     - open
+     - closed: one_queue 3,000 cycles
    * - R2
      - An arm command and a release each read and rewrote the whole
        context word of one queue. Whichever wrote second undid the other, so
@@ -57,7 +59,7 @@ fix and the test or run that covers it.
        section 3.5).
      - bench run control: arm commands and context writes racing releases
        of one queue. make model, pipeline model.
-     - open
+     - closed: control run and pipeline model pass
    * - R3
      - With only even slots in use, the new entry, the old tail's link and
        the release read all fell on one message-state bank, three accesses
@@ -67,7 +69,7 @@ fix and the test or run that covers it.
        code, link-valid became a per-slot flag, and the message-state word
        takes one write and one read per message (Specification, section 4).
      - bench run even_slots: kmsg_even_slots_cycles at most 3000.
-     - open
+     - closed: even_slots 3,000 cycles
    * - R4
      - The release latency summed to 16 cycles against 15, once the context
        read took two cycles and the close path was counted.
@@ -77,7 +79,7 @@ fix and the test or run that covers it.
        (Specification, section 5.2).
      - bench run latency: release_cycles at most 15, with the last response
        last and with the completion last.
-     - open
+     - closed: latency 14 cycles
    * - R5
      - A second response for a drained slot took its count from 0 to
        0xFFFF. The slot never released, its queue stopped, and credits
@@ -88,7 +90,7 @@ fix and the test or run that covers it.
        (Interface Definition, section 5.3).
      - bench run errors: a duplicate response and an extra response before
        the close. make model, message model (stray responses).
-     - open
+     - closed: errors run passes
    * - R6
      - A sensor reset with the sample toggle at 0 left a stale sample marked
        valid. Enable and trim driven from ``ctl_clk`` could change within
@@ -100,7 +102,7 @@ fix and the test or run that covers it.
        clears the valid flag (Specification, section 2.3).
      - bench run sensor: a sensor reset in mid-sample. signoff timing:
        sensor arcs in func and shift. signoff crossings.
-     - open
+     - open: bench sensor run passes; shift-mode hold on the crossing misses at sign-off
    * - R7
      - A routing blockage over the whole sensor footprint left its 27 signal
        pins without access.
@@ -109,7 +111,7 @@ fix and the test or run that covers it.
        its pin shapes on one edge (Specification, section 6.3).
      - CI floorplan check, which must fail on a wire drawn over the sensor.
        signoff routing and lvs.
-     - open
+     - open: CI check passes; routing shorts elsewhere keep routing and lvs failing
    * - R8
      - East of the sensor the macros alone draw about 1.3 W/mm2. With VDD
        and VSS on one 50 um bump pitch, each rail's feeds were 70 um
@@ -119,7 +121,7 @@ fix and the test or run that covers it.
        core VDD feeds lie within 50 um of the sensor pad, and the drop is
        checked on the floorplan's grid (Specification, sections 5.7 and 8).
      - signoff ir. Sensor-supply drop script: at most 2%.
-     - open
+     - closed for VDD, VSS: sign-off ir passes; sensor script open
    * - R9
      - A one-write message whose completion came in the cycle after its last
        beat. With one more register on the increment path, the close read an
@@ -131,7 +133,7 @@ fix and the test or run that covers it.
        increments win ties (Specification, section 3.4).
      - bench run cases: completion in the cycle after the last beat. make
        model, pipeline model.
-     - open
+     - closed: latency run and pipeline model pass
    * - R10
      - The synchronous clear reached the ready registers two edges after the
        reset port fell, so ready stayed high for two edges.
@@ -142,7 +144,7 @@ fix and the test or run that covers it.
        (Specification, section 2.2).
      - bench runs core_reset, ctl_reset and sensor: no handshake after the
        reset is asserted.
-     - open
+     - closed: reset runs pass
    * - R11
      - A context write at cycle 10 of the initialization sweep returned OKAY
        and was then cleared.
@@ -151,7 +153,7 @@ fix and the test or run that covers it.
        (Specification, section 2.2).
      - bench run core_reset: accesses during initialization and in the
        first cycle after it.
-     - open
+     - closed: control run passes
    * - R12
      - The arm bit lay outside SEC-DED, so one upset dropped or invented an
        event.
@@ -160,7 +162,7 @@ fix and the test or run that covers it.
        (Specification, section 4).
      - bench run errors: error injection into the queue, arm and closed
        bits.
-     - open
+     - closed: errors run passes
    * - R13
      - A wrapped producer index against a free-running enqueue count gave
        a depth of 16 for an empty queue.
@@ -168,7 +170,7 @@ fix and the test or run that covers it.
      - Both are free-running 16-bit counts, and the ring is addressed by the
        low log2-size bits of the index (Specification, section 4).
      - bench run control: ring wrap with a depth read.
-     - open
+     - closed: control run passes
    * - R14
      - The sensor was placed at 205 um, but a third of a 620 um die is
        206.7 um.
@@ -176,7 +178,7 @@ fix and the test or run that covers it.
      - The floorplan script derives the centre from the die width
        (Specification, section 6.3).
      - CI floorplan check.
-     - open
+     - closed: CI floorplan check passes
    * - R15
      - 647 north pins in 45 um left about one track per pin.
      - minor
@@ -185,14 +187,14 @@ fix and the test or run that covers it.
        (Specification, section 5.6).
      - CI floorplan check of pin sides. Global-route overflow in the CI
        flow.
-     - open
+     - closed: pin check passes
    * - R16
      - Checking for a disabled queue at the close by reading the context
        would have taken a third cycle of that memory.
      - minor
      - Enabled is a per-queue flip-flop (Specification, section 3.1).
      - bench run errors: completion for a disabled queue.
-     - open
+     - closed: errors run passes
    * - C1
      - A message of 65,540 one-beat writes, 65,530 of them acknowledged when
        its completion arrives. The 16-bit issued count has wrapped to 4, so
@@ -206,7 +208,7 @@ fix and the test or run that covers it.
        sections 5.2 and 5.4).
      - bench run stress: 65,540 one-beat writes with ten responses held past
        the close, and 32,767 writes outstanding.
-     - open
+     - closed: cases run passes
    * - C2
      - Queue 7 releases slot 5 into entry 10, is armed, and releases slot 9
        into entry 11 with an event. The IDs differ, so the bridge may perform
@@ -218,7 +220,7 @@ fix and the test or run that covers it.
        owner must confirm this rule at integration.
      - bench run reorder: the bridge model reorders every other write of a
        different ID.
-     - open
+     - closed: all runs pass with the reordering bridge
    * - C3
      - One-beat payload writes on every cycle while a completion waits.
        Increments win the issued pipeline and responses fill the
@@ -231,7 +233,7 @@ fix and the test or run that covers it.
        Definition, section 5.4).
      - bench run stress: one-beat writes on every cycle, each completion
        written within 40 cycles.
-     - open
+     - closed: cases run passes
    * - C4
      - Trim written twice leaves the control toggle at 0. A sensor reset
        alone clears the sensor side's toggle, no edge is seen, and the macro
@@ -245,7 +247,7 @@ fix and the test or run that covers it.
        and 7.3, Specification, section 2.2).
      - bench run sensor: trim written twice, then a sensor reset. bench run
        ctl_reset: the same with a control reset.
-     - open
+     - closed: sensor and ctl_reset runs pass
    * - C5
      - ``ctl_rst_n`` falls close to a ``ctl_clk`` edge while a queue-context
        write is passed to the core. The distribution register samples the
@@ -258,7 +260,7 @@ fix and the test or run that covers it.
        assertion is synchronized as well (Specification, section 2.2).
      - signoff crossings: reset scheme. Four-state reset simulation. bench
        run ctl_reset: control reset during a queue-context write.
-     - open
+     - open: fixed in RTL; crossings fails on a scan lockup latch
    * - C6
      - Queue 7 carries 100 messages after a core reset, is disabled and set
        up again with producer index 0. Its enqueue count stays at 100, so
@@ -270,4 +272,4 @@ fix and the test or run that covers it.
        section 6.3).
      - bench run control: a queue that carried 100 messages, disabled and set
        up again, reads depth 0.
-     - open
+     - closed: control run passes

@@ -82,6 +82,36 @@ path is registered at each macro and each long crossing, and the 512 slots
 keep their flags in flip-flops (run record r01). Of the accepted sizes, 128
 queues comes nearest to the estimate, so the block tracks 128 queues.
 
+1.3 RTL Freeze
+--------------
+
+The RTL is frozen at the commit that adds this section. The measured
+figures at freeze are given in the following table, from the placement of
+run r06. From here on, an RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``NUM_QUEUES``
+     - 128
+   * - Synthesized cells
+     - 72,680
+   * - Standard cells and taps placed, with scan flip-flops
+     - 13,639 um2
+   * - Macros and sensor
+     - 25,890.7 um2
+   * - Core
+     - 672.30 x 112.86 um (12,450 sites by 418 rows), 75,876 um2
+   * - Die
+     - 674.46 x 115.02 um, 77,576 um2
+   * - Aspect ratio of the core
+     - 5.96 : 1
+   * - Utilization at placement
+     - 52.1%
+
 2. Clocks, Resets and Modes
 ===========================
 

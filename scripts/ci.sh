@@ -22,8 +22,8 @@ step() {
     fi
 }
 
-# Bench, design rules and mutants on the RTL
-step function signoff run signoff/cqw.toml --only lock,design,bench,mutants \
+# Bench, design rules, coverage and mutants on the RTL
+step function signoff run signoff/cqw.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-function -j 8
 
 # Flow through global placement, its equivalence and its constraints
