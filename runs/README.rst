@@ -84,3 +84,13 @@ standard cells, taps and macros.
      - 325 router
      - 42,094
      - ``r06_route_fixes.rst``
+   * - r07
+     - NUM_QUEUES 128, count fix
+     - bench, coverage and mutants (RTL only)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r07_bench.rst``
