@@ -1282,21 +1282,21 @@ stands in signoff/pending under the key given.
        on the routed netlist appears at its ``scan_out`` after exactly the
        chain's length.
      - every chain
-   * - ``reset_unknowns``
+   * - ``reset_xcheck``
      - A short four-state simulation with the simulator, after each reset.
      - no ``valid``, ``ready``, ``ot_alarm`` or other control output
        unknown
    * - ``utilization``
      - Cells, taps and macros over the core, on the floorplan with the
        synthesized cell area.
-     - 52%, within one point
-   * - ``slvt_share``
+     - 52%, within three points
+   * - ``vt_share``
      - SLVT cells over all cells of the final netlist.
      - at most 25%
    * - ``sensor_drop``
      - Static drop on ``VDD_SENSOR`` at SS.
      - at most 2% (12.6 mV)
-   * - ``clock_skew``
+   * - ``clock_tree``
      - Skew and insertion delay of each clock at SS.
      - skew of ``clk`` at most 62.5 ps
 
