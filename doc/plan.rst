@@ -82,6 +82,8 @@ path is registered at each macro and each long crossing, and the 512 slots
 keep their flags in flip-flops (run record r01). Of the accepted sizes, 128
 queues comes nearest to the estimate, so the block tracks 128 queues.
 
+The planned size is now the first synthesis at 128 queues: 72,680 cells.
+
 1.3 RTL Freeze
 --------------
 
@@ -1327,8 +1329,10 @@ the level's own. The following table lists what the locked file holds.
    * - Bar
      - Value
    * - Planned cells
-     - 96,000, twice the estimate of section 1.2, which allows synthesis at
-       most 144,000
+     - 96,000, the size check's ceiling, which allows synthesis at most
+       144,000; the planned size of section 1.2 lies well inside it
+   * - Die area
+     - 77,570 to 77,580 um2, the outline fixed at RTL freeze (section 1.3)
    * - Static IR drop
      - 2.5%
    * - Routing layers
