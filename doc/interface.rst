@@ -50,8 +50,10 @@ Each reset port is active low and may be asserted at any time. Assertion
 takes effect asynchronously at the outputs: from the moment the reset port
 falls, every ``valid`` and ``ready`` output of that domain is low, so no
 transfer completes on a clock edge at which the reset is asserted. Release is
-synchronized in the domain by two stages. Section 7 defines what a reset of
-one domain alone does.
+synchronized in the domain by two stages and reaches the domain's registers
+at the sixth rising edge of its clock after the reset port rises, so a
+transfer can first complete at the seventh. Section 7 defines what a reset
+of one domain alone does.
 
 3. Ports
 ========
@@ -781,7 +783,9 @@ low. Every message and staged beat is dropped. After the release the block
 initializes for 256 cycles, clearing the write counts, queue lists, queue
 contexts and per-queue flags; ``pay_ready`` and ``cpl_ready`` stay low and
 ``STATUS.0`` is 1 until it ends. Core-domain registers return to their reset
-values. The first cycle after initialization ends accepts traffic.
+values. The initialization starts at the sixth rising edge of ``clk`` after
+``rst_n`` rises, and ``pay_ready`` and ``cpl_ready`` rise with edge 262, so
+a payload beat or a completion can first be accepted at edge 263.
 
 7.2 Control Reset
 -----------------
