@@ -136,9 +136,11 @@ paths between the two domains are timed as synchronous clocks with one
 
 Each clock domain has one ``cqw_reset_sync``. Its two synchronizer stages are
 cleared asynchronously by the reset port and released by two edges of the
-domain's clock. Their output (``reset_async_n``) forces the domain's
-``valid`` and ``ready`` outputs low, and no port accepts a transfer from the
-moment the reset port falls. Apart from that, the output only feeds two
+domain's clock. The core and control reset ports themselves force their
+domain's ``valid`` and ``ready`` outputs low through a gate beside each
+port, so no port accepts a transfer from the moment the reset port falls.
+That path runs from pin to pin and is bounded with the port budgets of
+section 5.4. The synchronizer's output (``reset_async_n``) only feeds two
 further plain flip-flops, whose output (``reset_sync_n``) is the only reset
 that synchronous registers see. Assertion therefore reaches them through a
 synchronizer as well as release. Each unit then takes the reset through its
@@ -159,8 +161,7 @@ release of the reset port, at which each stage leaves reset.
    * - 1
      - first synchronizer stage
    * - 2
-     - second synchronizer stage, after which ``valid`` and ``ready`` are no
-       longer forced low
+     - second synchronizer stage
    * - 3 and 4
      - the two plain assertion stages
    * - 5
@@ -170,7 +171,9 @@ release of the reset port, at which each stage leaves reset.
        here, and a transfer can first complete at edge 7.
 
 On assertion, the units' registers are reset at the fourth edge after the
-reset port falls, and the forced outputs keep the ports quiet until then. A
+reset port falls, and the forced outputs keep the ports quiet until then.
+After release the registered ``valid`` and ``ready`` are still low, so
+lifting the force changes no output. A
 pulse that clears the synchronizer gives every unit at least one reset edge,
 because the synchronizer's own release takes two edges. In ``shift`` mode
 ``test_mode`` bypasses the synchronizer stages, and the units follow the
