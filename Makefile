@@ -41,12 +41,13 @@ FLOOR_SETTINGS = $(CORE_WIDTH) $(CORE_MARGIN) $(REGION_WIDTH) $(STAGING_REGION) 
                  $(TRAFFIC_REGION) $(ENCODER_REGION) $(STORE_REGION) $(STAGING_CHANNEL) $(MACRO_HALO) \
                  $(MACRO_EDGE_MIN) $(SENSOR_HALO) $(SENSOR_INSTANCE) $(STAGING_MACROS) $(STORE_MACROS) \
                  $(TRAFFIC_MACROS) $(STORE_LANE_ORDER) $(PIN_MIN_TRACKS) $(PIN_LAYER_NS) $(PIN_LAYER_WEST) \
-                 $(TAP_DISTANCE)
+                 $(TAP_DISTANCE) $(RESET_PIN) $(PIN_STRIP)
 PDN_SETTINGS   = $(POWER_NET) $(GROUND_NET) $(SENSOR_POWER_NET) $(PAD_PITCH) $(PAD_SIZE) $(MESH_PITCH) \
                  $(MACRO_HALO)
-PLACE_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_FLOP) \
+PLACE_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(PADDED_CELLS) $(SCAN_CHAINS) $(SCAN_FLOP) \
                  $(SCAN_CELL) $(LOCKUP_CELL) $(SCAN_EXCLUDE) $(SCAN_NOT_LAST) $(MACRO_POWER) \
-                 $(POWER_NET) $(GROUND_NET) $(SENSOR_POWER_NET)
+                 $(POWER_NET) $(GROUND_NET) $(SENSOR_POWER_NET) $(SCAN_OUT_GATE) $(SCAN_ENABLE_LEAF) \
+                 $(SCAN_ENABLE_TRUNK) $(SCAN_ENABLE_COLUMN)
 LAYOUT_VIEWS   = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS) \
                  $(FUNC_SDC) flow/load.tcl
 
@@ -65,7 +66,7 @@ $(STAMPS)/global: $(BUILD_DIR)/3_pdn.odb $(LAYOUT_VIEWS) flow/place.tcl flow/sca
 
 FEED_POINTS    = $(foreach net,$(POWER_NET) $(GROUND_NET) $(SENSOR_POWER_NET),$(BUILD_DIR)/power_sources_$(net).vsrc)
 
-$(STAMPS)/place: $(BUILD_DIR)/4_global.odb $(FEED_POINTS) $(LAYOUT_VIEWS) flow/place.tcl FORCE
+$(STAMPS)/place: $(BUILD_DIR)/4_global.odb $(FEED_POINTS) $(LAYOUT_VIEWS) flow/place.tcl flow/scan_enable.tcl FORCE
 	$(call update_stamp,$(PLACE_SETTINGS))
 
 # ----------------------------------------------------------------------------
@@ -130,7 +131,8 @@ $(REPORTS):
 	mkdir -p $@
 
 # The check must fail on its bad inputs, each for its own reason: a sensor
-# moved off its place and a wire drawn over it.
+# moved off its place, a wire drawn over it, and chains that turn or end at
+# a synchronizer's first stage.
 check-floorplan-bad: | $(REPORTS)
 	! python3 scripts/check_floorplan.py --stage case tests/cases/floorplan_sensor_moved.def \
 		| tee $(REPORTS)/check_floorplan_moved.txt
@@ -138,7 +140,11 @@ check-floorplan-bad: | $(REPORTS)
 	! python3 scripts/check_floorplan.py --stage case tests/cases/floorplan_wire_over_sensor.def \
 		| tee $(REPORTS)/check_floorplan_wire.txt
 	grep -q '^FAIL sensor footprint clear' $(REPORTS)/check_floorplan_wire.txt
-	@echo "check-floorplan-bad: both bad inputs failed as they must"
+	! python3 scripts/check_floorplan.py --stage scan tests/cases/scan_sync_lockup.def \
+		| tee $(REPORTS)/check_floorplan_scan.txt
+	grep -q 'chain 3 turns to a lockup latch at synchronizer first stage' $(REPORTS)/check_floorplan_scan.txt
+	grep -q 'chain 5 ends at synchronizer first stage' $(REPORTS)/check_floorplan_scan.txt
+	@echo "check-floorplan-bad: every bad input failed as it must"
 
 # ----------------------------------------------------------------------------
 # Models and testbench
@@ -156,11 +162,11 @@ bench:
 
 LATE_VIEWS     = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS) \
                  $(FAST_CELL_LIBS) $(FAST_MACRO_LIBS) $(FUNC_SDC) flow/corners.tcl
-CTS_SETTINGS   = $(DONT_USE_CELLS) $(CTS_BALANCE_CLOCKS) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_TOLERANCE) \
+CTS_SETTINGS   = $(DONT_USE_CELLS) $(PADDED_CELLS) $(CTS_BALANCE_CLOCKS) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_TOLERANCE) \
                  $(CTS_BALANCE_STAGES) $(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) \
                  $(CTS_BUFFERS) $(CTS_BUFFER_DISTANCE) $(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) \
                  $(HOLD_BUFFER_PERCENT) $(SLEW_MARGIN) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
-ROUTE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) \
+ROUTE_SETTINGS = $(DONT_USE_CELLS) $(PADDED_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) \
                  $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(SLEW_MARGIN) $(FILL_CELLS) \
                  $(EXTRACTION_RULES) $(ROUTE_ITERATIONS)
 GDS_SETTINGS   = $(TOP) $(GDS_LAYER_MAP) $(GDS_ALLOW_EMPTY)
@@ -313,7 +319,7 @@ own-scan-flush:
 	$(check_scan_flush) --work $(OWN_DIR)/scan_flush $(STITCHED_NETLIST)
 
 own-reset-xcheck:
-	$(check_reset_x) --work $(OWN_DIR)/reset_xcheck $(BUILD_DIR)/5_place.v
+	$(check_reset_x) --work $(OWN_DIR)/reset_xcheck $(STITCHED_NETLIST)
 
 # Every check runs whatever the others give, and a log of each is kept.
 OWN_CHECKS = own-utilization own-vt-share own-sensor-drop own-clock-tree own-scan-flush own-reset-xcheck

@@ -101,8 +101,15 @@ export TRAFFIC_MACROS       = fakeregfile_128x64 u_counters.* \
                               fakeram_256x64 u_release.* \
                               fakeram7_256x32 u_order.*
 
+# M5 strip kept clear at the west pin edge of these macros: master,
+# pattern, and its reach outside and inside the edge in um
+export PIN_STRIP            = fakeregfile_128x64 u_counters.* 0.036 0.1
+
 # The lane with the queue and arm bits is the highest, nearest traffic control.
 export STORE_LANE_ORDER     = decreasing
+
+# The core reset port and its layer on the north edge
+export RESET_PIN            = rst_n M7
 
 export PIN_MIN_TRACKS       = 3
 export PIN_LAYER_NS         = M5
@@ -136,6 +143,14 @@ export CLOCK_LAYERS         = M4-M7
 export POWER_LAYERS         = M8 M9
 export PLACE_DENSITY        = 0.62
 
+# Cells with eight inputs and one output in 11 sites. A cluster of 101 of
+# them in a 9 x 8 um box, the slot read multiplexer south of the sensor,
+# left 84 router violations on M2 to M6 (run r08), so each keeps one site
+# free to either side in detailed placement.
+export PADDED_CELLS         = AO332x1_ASAP7_75t_L AO332x1_ASAP7_75t_SL AO332x2_ASAP7_75t_L \
+                              AO332x2_ASAP7_75t_SL OA332x1_ASAP7_75t_L OA332x1_ASAP7_75t_SL \
+                              OA332x2_ASAP7_75t_L OA332x2_ASAP7_75t_SL
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -149,8 +164,22 @@ export LOCKUP_CELL          = DLLx1_ASAP7_75t_L
 # chains.
 export SCAN_EXCLUDE         = *reset*.stage1_n* *reset*.stage2_n*
 
-# A chain must not end on a synchronizer's first stage.
-export SCAN_NOT_LAST        = *sync.stage1*
+# A chain must not end, or turn to a lockup latch, at a synchronizer's
+# first stage.
+export SCAN_NOT_LAST        = *u_sync*.stage1*
+
+# The chain ends reach scan_out through a gate with scan_en.
+export SCAN_OUT_GATE        = AND2x2_ASAP7_75t_L
+
+# Scan enable tree: leaf buffer and its loads, trunk buffer, column width
+# in um. A leaf drives 24 scan enables of 1.05 fF and about 15 fF of wire
+# (40 fF) for a slew near 60 ps at SS; a trunk buffer drives its column's
+# 25 to 30 leaves over the 113 um height and the next trunk 24 um east
+# (about 60 fF). Both stay far inside the 320 ps limit, so the difference
+# between the flow's wire estimate and sign-off's extraction cannot reach it.
+export SCAN_ENABLE_LEAF     = BUFx4_ASAP7_75t_L 24
+export SCAN_ENABLE_TRUNK    = BUFx12f_ASAP7_75t_L
+export SCAN_ENABLE_COLUMN   = 24
 
 # ----------------------------------------------------------------------------
 # Clock tree and post-tree repair

@@ -24,6 +24,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 
 # Constraints against the built tree. The port delays then count from the
 # mean clock arrival at the registers, as sign-off reads them.
@@ -65,5 +66,7 @@ proc report_stage {name} {
     report_clock_skew -corner slow > $reports/${name}_skew.rpt
     report_clock_skew -corner fast -hold >> $reports/${name}_skew.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.rpt
+    report_checks -path_delay max -corner slow -from [get_ports rst_n] -to [all_outputs] \
+        -group_path_count 6 -endpoint_path_count 1 -format end > $reports/${name}_reset_outputs.rpt
     report_design_area > $reports/${name}_area.rpt
 }

@@ -293,6 +293,18 @@ foreach column $columns {
     incr index
 }
 
+# The count register files' M4 pins end 0.024 um short of the macro's own
+# M4 supply bars. A via dropped on a pin from the M5 track over it breaks
+# the spacing to the bar or shorts to it, so M5 is kept off a thin strip at
+# the pin edge and the pins are entered on M4 from the west.
+set m5 [$tech findLayer M5]
+lassign $::env(PIN_STRIP) strip_master strip_pattern strip_outside strip_inside
+foreach name [find_macros $strip_master $strip_pattern] {
+    set box [[$block findInst $name] getBBox]
+    odb::dbObstruction_create $block $m5 [expr {[$box xMin] - [um $strip_outside]}] [$box yMin] \
+        [expr {[$box xMin] + [um $strip_inside]}] [$box yMax]
+}
+
 # ----------------------------------------------------------------------------
 # Pending-completion store
 # ----------------------------------------------------------------------------
@@ -389,12 +401,12 @@ proc place_west_pins {names y0 y1} {
 }
 
 # North: the host write master over traffic control, split about the clock
-# and reset at mid-length.
+# at mid-length.
 set middle [expr {$core_width / 2.0}]
 set host [ports m_axi_aw* m_axi_w* m_axi_b*]
 set west_share [expr {int(round([llength $host] * ($middle - 1 - $traffic_x0) / ($traffic_x1 - $traffic_x0 - 2)))}]
 place_edge_pins [lrange $host 0 [expr {$west_share - 1}]] north $traffic_x0 [expr {$middle - 1}]
-place_edge_pins {clk rst_n} north [expr {$middle - 1}] [expr {$middle + 1}]
+place_edge_pins {clk} north [expr {$middle - 1}] [expr {$middle + 1}]
 place_edge_pins [lrange $host $west_share end] north [expr {$middle + 1}] $traffic_x1
 
 # South: payload data under the staging columns in the columns' bit order,
@@ -417,6 +429,66 @@ place_edge_pins [ports cpl_entry*] south {*}[region ENCODER_REGION] {M5 M7}
 # West: control slave, alarm, the other clocks and resets, and scan.
 place_west_pins [ports s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* ot_alarm \
     ctl_clk ctl_rst_n sns_clk sns_rst_n scan_en test_mode scan_in* scan_out*] 2 [expr {$core_height - 2}]
+
+
+# ----------------------------------------------------------------------------
+# Core reset pin
+# ----------------------------------------------------------------------------
+
+# rst_n forces six ports low through a gate beside each, a path from pin to
+# pin inside one clock budget. The ports it reaches through gates alone are
+# found by query, and rst_n goes on the north edge where the farthest of them
+# is nearest, on a layer that the north pins leave free.
+proc forced_ports {net} {
+    set ports {}
+    set frontier [list $net]
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach current $frontier {
+            foreach iterm [$current getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {[$iterm getIoType] ne "INPUT" || [$master isSequential] || [$master isBlock]} continue
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+                    lappend next [$output getNet]
+                    foreach bterm [[$output getNet] getBTerms] {
+                        lappend ports [$bterm getName]
+                    }
+                }
+            }
+        }
+        set frontier [lsort -unique $next]
+    }
+    return [lsort -unique $ports]
+}
+
+proc pin_centre {name} {
+    set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+lassign $::env(RESET_PIN) reset_port reset_layer
+set forced [forced_ports [[$block findBTerm $reset_port] getNet]]
+if {![llength $forced]} {
+    error "floorplan: $reset_port forces no port"
+}
+lassign [tracks $reset_layer] origin track_pitch
+set best {}
+for {set x [expr {$core_x + 1}]} {$x < $core_x + $core_width - 1} {set x [expr {$x + $track_pitch}]} {
+    set longest 0
+    foreach port $forced {
+        lassign [pin_centre $port] port_x port_y
+        set longest [expr {max($longest, abs($port_x - $x) + abs($port_y - $die_height))}]
+    }
+    if {![llength $best] || $longest < [lindex $best 0] - 1e-6} {
+        set best [list $longest $x]
+    }
+}
+lassign $best longest reset_x
+set reset_x [expr {$origin + round(($reset_x - $origin) / $track_pitch) * $track_pitch}]
+place_pin -pin_name $reset_port -layer $reset_layer -location [list $reset_x $die_height] -force_to_die_boundary
+puts [format "floorplan: %s at x = %.3f um on %s, %.1f um from the farthest of %s" \
+    $reset_port $reset_x $reset_layer $longest $forced]
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {

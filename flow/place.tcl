@@ -10,6 +10,7 @@ file mkdir $reports
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 
 # Supply pins that global_connect left without a net
 proc count_open_supplies {} {
@@ -68,6 +69,12 @@ if {$::env(PLACE_STEP) eq "global"} {
     # ------------------------------------------------------------------------
 
     global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+
+    # ------------------------------------------------------------------------
+    # Scan enable tree
+    # ------------------------------------------------------------------------
+
+    source [file dirname [info script]]/scan_enable.tcl
 
     # ------------------------------------------------------------------------
     # Repair at the slow corner

@@ -5,6 +5,7 @@
 
 set scan_master [[ord::get_db] findMaster $::env(SCAN_CELL)]
 set lockup_master [[ord::get_db] findMaster $::env(LOCKUP_CELL)]
+set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
 
 # The clock port behind a clock pin, through clock gates and buffers
 proc clock_port {iterm} {
@@ -56,6 +57,15 @@ proc port_net {name} {
     return $net
 }
 
+proc not_last {inst} {
+    foreach pattern $::env(SCAN_NOT_LAST) {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # ----------------------------------------------------------------------------
 # Flip-flops by domain and place
 # ----------------------------------------------------------------------------
@@ -98,6 +108,7 @@ proc serpentine {group} {
     return [concat [lsort -integer -index 2 $upper] [lsort -integer -decreasing -index 2 $lower]]
 }
 
+set scan_enable [port_net scan_en]
 set chain_count $::env(SCAN_CHAINS)
 set total [llength $ordered]
 set base [expr {$total / $chain_count}]
@@ -110,25 +121,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lrange $ordered $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # Each domain's part of the band in turn
+    # Each domain's part of the band in turn. A part must not end on a
+    # synchronizer's first stage, whose output may feed nothing but the
+    # second stage in functional mode: the lockup latch or the scan output
+    # that follows would be a second load. The nearest other flip-flop of
+    # the part takes the last place.
     set route {}
     foreach port $domains {
         set group [lmap flop $members { if {[lindex $flop 1] ne $port} continue; set flop }]
-        if {[llength $group]} {
-            lappend route {*}[serpentine $group]
+        if {![llength $group]} continue
+        set group [serpentine $group]
+        set last [expr {[llength $group] - 1}]
+        if {[not_last [lindex $group $last 0]]} {
+            for {set index [expr {$last - 1}]} {$index >= 0 && [not_last [lindex $group $index 0]]} {incr index -1} {}
+            if {$index < 0} {
+                error "scan_stitch: chain $chain has only synchronizer first stages in domain $port"
+            }
+            set moved [lindex $group $index]
+            set group [lreplace $group $index $index]
+            lappend group $moved
         }
-    }
-
-    # A chain must not end on a synchronizer's first stage, whose output may
-    # feed nothing but the second stage.
-    set last [expr {[llength $route] - 1}]
-    foreach pattern $::env(SCAN_NOT_LAST) {
-        for {set index $last} {$index > 0 && [string match $pattern [[lindex $route $index 0] getName]]} {incr index -1} {}
-        if {$index != $last} {
-            set moved [lindex $route $index]
-            set route [lreplace $route $index $index]
-            lappend route $moved
-        }
+        lappend route {*}$group
     }
 
     set previous_net [port_net "scan_in\[$chain\]"]
@@ -151,7 +164,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous $flop
     }
 
-    # The RTL ties scan_out low; the tie gives way to the chain's end.
+    # The RTL ties scan_out low; the tie gives way to the chain's end, gated
+    # by scan_en so that the port stays low in functional mode, where the
+    # last flip-flop holds data that no reset clears.
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set tied [$bterm getNet]
     if {$tied ne "NULL"} {
@@ -166,7 +181,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         $bterm disconnect
         odb::dbNet_destroy $tied
     }
-    $bterm connect $previous_net
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $scan_enable
+    set out_net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+    [$gate findITerm Y] connect $out_net
+    $bterm connect $out_net
+    $gate setLocation {*}[[lindex $previous 0] getLocation]
+    $gate setPlacementStatus PLACED
 
     puts [format "scan_stitch: chain %d, %d flip-flops from scan_in\[%d\] to scan_out\[%d\]" \
         $chain [llength $route] $chain $chain]

@@ -447,7 +447,9 @@ def single_stage(master):
 
 def check_scan(report, design, masters):
     scan_cell, lockup = setting("SCAN_CELL"), setting("LOCKUP_CELL")
+    out_gate = setting("SCAN_OUT_GATE")
     excluded = setting("SCAN_EXCLUDE").split()
+    not_last = setting("SCAN_NOT_LAST").split()
     chains = int(setting("SCAN_CHAINS"))
     components = design["components"]
     loads = {}
@@ -466,6 +468,8 @@ def check_scan(report, design, masters):
             master = components.get(component, {}).get("master")
             if component == "PIN" and pin.startswith("scan_out["):
                 found.append(("PIN", pin))
+            elif master == out_gate and pin == "A" and depth < 32:
+                found += next_steps(pin_net.get((component, "Y")), depth + 1)
             elif (pin == "SI" and master == scan_cell) or (pin == "D" and master == lockup):
                 found.append((component, pin))
             elif stages.get(master) and pin == stages[master][0] and depth < 32:
@@ -479,12 +483,19 @@ def check_scan(report, design, masters):
     for chain in range(chains):
         net = port_net.get(f"scan_in[{chain}]")
         length = 0
+        previous = None
         for _ in range(len(components) + 1):
             steps = next_steps(net)
             if len(steps) != 1:
                 faults.append(f"chain {chain} has {len(steps)} scan loads on net {net}")
                 break
             component, pin = steps[0]
+            # A synchronizer's first stage may feed only its second stage
+            # in functional mode, so no lockup latch or scan output follows it.
+            if previous and pin != "SI" and any(fnmatch.fnmatchcase(previous, p) for p in not_last):
+                turn = "ends" if component == "PIN" else "turns to a lockup latch"
+                faults.append(f"chain {chain} {turn} at synchronizer first stage {previous}")
+            previous = component if pin == "SI" else None
             if component == "PIN":
                 if pin != f"scan_out[{chain}]":
                     faults.append(f"chain {chain} ends at {pin}")
@@ -513,7 +524,7 @@ def check_scan(report, design, masters):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--stage", choices=("place", "global", "case"), default="place")
+    parser.add_argument("--stage", choices=("place", "global", "case", "scan"), default="place")
     parser.add_argument("def_file")
     arguments = parser.parse_args()
 
@@ -522,6 +533,11 @@ def main():
     design = read_def(arguments.def_file)
     routed = bool(design["wires"])
     report = Report()
+
+    if arguments.stage == "scan":
+        check_scan(report, design, masters)
+        print(f"check_floorplan: {report.failed} checks failed")
+        return 1 if report.failed else 0
 
     check_sensor(report, design, masters, routed, arguments.stage != "global")
     check_layers(report)
