@@ -237,10 +237,20 @@ signoff: $(BUILD_DIR)/8_final.gds $(BUILD_DIR)/8_final.v
 # ----------------------------------------------------------------------------
 
 VIEWS_DIR      = $(BUILD_DIR)/views
+VIEWS_WORK     = $(BUILD_DIR)/views_work
 VIEW_CORNERS   = slow typical fast
+VIEW_MODES     = func shift
+VIEW_FILES     = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+                 $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
+                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+COMPARE_PORTS  = 12
 
-views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+# The abstract blocks the cells' pins on M1 and the signal layers up to M7.
+VIEW_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
+
+.PHONY: views-compare
+
+views: $(VIEWS_DIR)/README.txt
 
 $(VIEWS_DIR)/$(TOP).gds: $(BUILD_DIR)/8_final.gds
 	@mkdir -p $(@D)
@@ -250,15 +260,47 @@ $(VIEWS_DIR)/$(TOP).v: $(BUILD_DIR)/8_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(BUILD_DIR)/8_final.def flow/views.tcl
-	@mkdir -p $(@D)
+# Each mode's SDC stands alone: the clock arrivals that its port delays
+# count from are measured on this layout, one corner a session, and written
+# in as numbers.
+$(VIEWS_WORK)/$(TOP)_%.arrivals: $(BUILD_DIR)/8_final.def $(FUNC_SDC) $(SHIFT_SDC) flow/views.tcl
+	@mkdir -p $(@D) $(LOGS)
+	$(call run_layout,flow/views.tcl,$(BUILD_DIR)/8_final.odb,$(LOGS)/views_$*_arrivals.log,VIEW_STEP=arrivals VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)))
+
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/$(TOP)_$(mode)_slow.arrivals $(VIEWS_WORK)/$(TOP)_$(mode)_fast.arrivals)
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_WORK)/$(TOP)_%_slow.arrivals $(VIEWS_WORK)/$(TOP)_%_fast.arrivals
+	@mkdir -p $(@D) $(LOGS)
+	$(call run_layout,flow/views.tcl,none,$(LOGS)/views_$*_sdc.log,VIEW_STEP=constraints VIEW_MODE=$*)
+
+$(VIEWS_DIR)/$(TOP).lef: $(BUILD_DIR)/8_final.def flow/views.tcl scripts/abstract_lef.py
+	@mkdir -p $(@D) $(LOGS)
 	$(call run_layout,flow/views.tcl,$(BUILD_DIR)/8_final.odb,$(LOGS)/views_abstract.log,VIEW_STEP=abstract)
+	python3 scripts/abstract_lef.py --raw $(VIEWS_WORK)/$(TOP)_raw.lef --shapes $(VIEWS_WORK)/$(TOP)_shapes.txt \
+		--blocked-layers $(VIEW_BLOCKED_LAYERS) --supply-layers $(POWER_LAYERS) --output $@
 
 # Each corner's Liberty and parasitics are written in a session that loads
 # that corner alone, or the fast view takes the slow clock-to-output.
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(BUILD_DIR)/8_final.def flow/views.tcl
-	@mkdir -p $(@D)
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(BUILD_DIR)/8_final.def $(VIEWS_DIR)/$(TOP)_func.sdc flow/views.tcl \
+                                                 scripts/derate_liberty.py
+	@mkdir -p $(@D) $(LOGS)
 	$(call run_layout,flow/views.tcl,$(BUILD_DIR)/8_final.odb,$(LOGS)/views_$*.log,VIEW_STEP=timing VIEW_CORNER=$*)
+	python3 scripts/derate_liberty.py --raw $(VIEWS_WORK)/$(TOP)_$*_raw.lib --sdc $(VIEWS_WORK)/$(TOP)_model.sdc \
+		--output $(VIEWS_DIR)/$(TOP)_$*.lib
+
+$(VIEWS_DIR)/README.txt: $(VIEW_FILES) scripts/views_readme.py
+	$(PYTHON_EXE) scripts/views_readme.py --views $(VIEWS_DIR) --top $(TOP) --corners $(VIEW_CORNERS) \
+		--modes $(VIEW_MODES) --empty '$(GDS_ALLOW_EMPTY)' --output $@
+	cat $@
+
+# The slow model's port arcs against flat timing of the routed block at SS,
+# with the model's own constraints and the slow parasitics
+views-compare: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_slow.spef flow/views.tcl scripts/compare_liberty.py
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call run_layout,flow/views.tcl,$(BUILD_DIR)/8_final.odb,$(LOGS)/views_compare.log,VIEW_STEP=compare COMPARE_PORTS=$(COMPARE_PORTS))
+	python3 scripts/compare_liberty.py --liberty $(VIEWS_DIR)/$(TOP)_slow.lib \
+		--flat $(VIEWS_WORK)/$(TOP)_flat_slow.tsv --load 4 --per-group 10 \
+		--report $(REPORTS)/views_compare.txt
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -320,6 +362,28 @@ own-scan-flush:
 
 own-reset-xcheck:
 	$(check_reset_x) --work $(OWN_DIR)/reset_xcheck $(STITCHED_NETLIST)
+
+# Pin order tables of the hand-off notes, generated from the final DEF
+PIN_ORDER = python3 scripts/pin_order.py --sdc func=$(FUNC_SDC) --sdc shift=$(SHIFT_SDC)
+
+.PHONY: pin-order pin-order-check pin-order-bad
+
+pin-order: $(FINAL_DEF)
+	$(PIN_ORDER) --def $(FINAL_DEF) --output doc/pin_order.rst
+
+pin-order-check: $(FINAL_DEF)
+	$(PIN_ORDER) --check --def $(FINAL_DEF) --output doc/pin_order.rst
+
+# The generator must refuse a DEF pin that no constraint budgets, and write
+# nothing for it.
+pin-order-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	rm -f $(OWN_DIR)/bad/pin_order.rst
+	! $(PIN_ORDER) --def tests/cases/pin_order_unbudgeted.def --output $(OWN_DIR)/bad/pin_order.rst \
+		| tee $(OWN_DIR)/bad/pin_order.txt
+	grep -q '^FAIL pin_order: spare_out has no budget in func' $(OWN_DIR)/bad/pin_order.txt
+	test ! -e $(OWN_DIR)/bad/pin_order.rst
+	@echo "pin-order-bad: the unbudgeted pin failed as it must"
 
 # Every check runs whatever the others give, and a log of each is kept.
 OWN_CHECKS = own-utilization own-vt-share own-sensor-drop own-clock-tree own-scan-flush own-reset-xcheck
