@@ -41,9 +41,9 @@ FLOOR_SETTINGS = $(CORE_WIDTH) $(CORE_MARGIN) $(REGION_WIDTH) $(STAGING_REGION) 
                  $(TRAFFIC_REGION) $(ENCODER_REGION) $(STORE_REGION) $(STAGING_CHANNEL) $(MACRO_HALO) \
                  $(MACRO_EDGE_MIN) $(SENSOR_HALO) $(SENSOR_INSTANCE) $(STAGING_MACROS) $(STORE_MACROS) \
                  $(TRAFFIC_MACROS) $(STORE_LANE_ORDER) $(PIN_MIN_TRACKS) $(PIN_LAYER_NS) $(PIN_LAYER_WEST) \
-                 $(TAP_DISTANCE) $(RESET_PIN) $(PIN_STRIP)
+                 $(TAP_DISTANCE) $(RESET_PIN) $(PIN_STRIP) $(STORE_GAP)
 PDN_SETTINGS   = $(POWER_NET) $(GROUND_NET) $(SENSOR_POWER_NET) $(PAD_PITCH) $(PAD_SIZE) $(MESH_PITCH) \
-                 $(MACRO_HALO)
+                 $(MACRO_HALO) $(SENSOR_STRAP_CLEARANCE)
 PLACE_SETTINGS = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(PADDED_CELLS) $(SCAN_CHAINS) $(SCAN_FLOP) \
                  $(SCAN_CELL) $(LOCKUP_CELL) $(SCAN_EXCLUDE) $(SCAN_NOT_LAST) $(MACRO_POWER) \
                  $(POWER_NET) $(GROUND_NET) $(SENSOR_POWER_NET) $(SCAN_OUT_GATE) $(SCAN_ENABLE_LEAF) \
@@ -224,9 +224,10 @@ $(REPORTS)/8_final.png: $(BUILD_DIR)/8_final.def scripts/layout_picture.py
 # Every stage is rebuilt where its inputs changed, then the whole sign-off
 # runs and the project's own checks follow, whatever its verdict.
 SIGNOFF_OUT ?= build/signoff/cqw
+SIGNOFF_ARGS ?=
 
 signoff: $(BUILD_DIR)/8_final.gds $(BUILD_DIR)/8_final.v
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS); \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS); \
 	verdict=$$?; \
 	$(MAKE) own-checks; \
 	checks=$$?; \

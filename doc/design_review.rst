@@ -138,8 +138,8 @@ fix and the test or run that covers it.
      - The synchronous clear reached the ready registers two edges after the
        reset port fell, so ready stayed high for two edges.
      - minor
-     - The asynchronously asserted synchronizer output forces the domain's
-       ready and valid outputs low. A control reset is asserted only with
+     - The reset port itself forces the domain's ready and valid outputs
+       low through a gate beside each port. A control reset is asserted only with
        the control fabric's reset or while the fabric is idle
        (Specification, section 2.2).
      - bench runs core_reset, ctl_reset and sensor: no handshake after the
@@ -255,8 +255,8 @@ fix and the test or run that covers it.
        metastable, and part of the command clears while its valid stays set,
        so the core stores base address 0.
      - serious
-     - The asynchronous output only forces ready and valid low. Synchronous
-       registers take reset through two further plain flip-flops, so
+     - Only the reset port forces ready and valid low, at the ports.
+       Synchronous registers take reset through two further plain flip-flops, so
        assertion is synchronized as well (Specification, section 2.2).
      - signoff crossings: reset scheme. Four-state reset simulation. bench
        run ctl_reset: control reset during a queue-context write.

@@ -108,6 +108,10 @@ export PIN_STRIP            = fakeregfile_128x64 u_counters.* 0.036 0.1
 # The lane with the queue and arm bits is the highest, nearest traffic control.
 export STORE_LANE_ORDER     = decreasing
 
+# Least gap in um between neighbouring store pairs: abutted at 0.02 um,
+# their M4 obstructions broke the 0.072 um wide-metal spacing (r10).
+export STORE_GAP            = 0.108
+
 # The core reset port and its layer on the north edge
 export RESET_PIN            = rst_n M7
 
@@ -126,6 +130,10 @@ export SENSOR_POWER_NET     = VDD_SENSOR
 export PAD_PITCH            = 50
 export PAD_SIZE             = 12
 export MESH_PITCH           = 12.5
+
+# Least gap in um between a core strap on M2 to M7 and the sensor's
+# obstruction, above the 0.072 um wide-metal spacing
+export SENSOR_STRAP_CLEARANCE = 0.1
 
 # Macro power for the drop estimate, in mW
 export MACRO_POWER          = fakeram_256x128 3.0 fakeram7_64x256 3.0 fakeram7_256x34 1.5 \

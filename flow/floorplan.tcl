@@ -311,7 +311,8 @@ foreach name [find_macros $strip_master $strip_pattern] {
 
 # One pair of macros for each 128-bit lane, both banks, flush south. The
 # west one faces east so that both face the pin channel in the middle of
-# the pair, where the bank multiplexer sits.
+# the pair, where the bank multiplexer sits. Neighbouring pairs keep a gap
+# for the spacing of the macros' wide M4 obstructions.
 lassign $::env(STORE_MACROS) master pattern
 lassign [master_size $master] store_width store_height
 set store [find_macros $master $pattern]
@@ -328,7 +329,7 @@ foreach name $store bank $banks lane $lanes {
     if {$bank == 0} {
         place_facing $name $x 0 east up
     } else {
-        place_facing $name [floor_sites [expr {$x + $pair_pitch - $store_width}]] 0 west up
+        place_facing $name [floor_sites [expr {$x + $pair_pitch - $store_width - $::env(STORE_GAP)}]] 0 west up
     }
 }
 

@@ -69,6 +69,60 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+proc overlaps {x0 y0 x1 y1 ax0 ay0 ax1 ay1} {
+    return [expr {$x0 < $ax1 && $ax0 < $x1 && $y0 < $ay1 && $ay0 < $y1}]
+}
+
+# ----------------------------------------------------------------------------
+# Straps at the sensor's edges
+# ----------------------------------------------------------------------------
+
+# The grid stops its M2 to M7 straps 0.048 um from the sensor's obstruction,
+# where the wide-metal spacing asks 0.072 um (a marker on an M6 VSS strap in
+# r10). Each strap that ends at the footprint is cut back to the clearance,
+# with any via on the part removed.
+set clearance [expr {round($::env(SENSOR_STRAP_CLEARANCE) * $dbu)}]
+set sensor_box [[$block findInst $sensor_name] getBBox]
+set sx0 [$sensor_box xMin]
+set sy0 [$sensor_box yMin]
+set sx1 [$sensor_box xMax]
+set sy1 [$sensor_box yMax]
+set kept_x0 [expr {$sx0 - $clearance}]
+set kept_y0 [expr {$sy0 - $clearance}]
+set kept_x1 [expr {$sx1 + $clearance}]
+set kept_y1 [expr {$sy1 + $clearance}]
+set trimmed 0
+foreach net_name [list $power $ground] {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            set x0 [$sbox xMin]
+            set y0 [$sbox yMin]
+            set x1 [$sbox xMax]
+            set y1 [$sbox yMax]
+            if {![overlaps $x0 $y0 $x1 $y1 $kept_x0 $kept_y0 $kept_x1 $kept_y1]} continue
+            if {[$sbox isVia]} {
+                if {[[[$sbox getBlockVia] getTopLayer] getRoutingLevel] <= 7} {
+                    odb::dbSBox_destroy $sbox
+                }
+                continue
+            }
+            set layer [$sbox getTechLayer]
+            if {[$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7} continue
+            set type [$sbox getWireShapeType]
+            odb::dbSBox_destroy $sbox
+            if {$x1 - $x0 > $y1 - $y0} {
+                if {$x0 < $kept_x0} { odb::dbSBox_create $swire $layer $x0 $y0 $kept_x0 $y1 $type }
+                if {$x1 > $kept_x1} { odb::dbSBox_create $swire $layer $kept_x1 $y0 $x1 $y1 $type }
+            } else {
+                if {$y0 < $kept_y0} { odb::dbSBox_create $swire $layer $x0 $y0 $x1 $kept_y0 $type }
+                if {$y1 > $kept_y1} { odb::dbSBox_create $swire $layer $x0 $kept_y1 $x1 $y1 $type }
+            }
+            incr trimmed
+        }
+    }
+}
+puts "pdn: $trimmed straps cut back to [microns $clearance] um from $sensor_name"
+
 # ----------------------------------------------------------------------------
 # Sensor stack
 # ----------------------------------------------------------------------------
@@ -90,9 +144,6 @@ set tech [ord::get_db_tech]
 set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
 
-proc overlaps {x0 y0 x1 y1 ax0 ay0 ax1 ay1} {
-    return [expr {$x0 < $ax1 && $ax0 < $x1 && $y0 < $ay1 && $ay0 < $y1}]
-}
 
 # Core VDD on M8 and M9 is cut back to one wide spacing from the footprint.
 set kx0 [expr {$fx0 - $wide_spacing}]

@@ -103,11 +103,11 @@ foreach column [lsort -integer [array names column_loads]] {
     set groups [expr {int(ceil([llength $members] / double($leaf_fanout)))}]
     set size [expr {int(ceil([llength $members] / double($groups)))}]
 
-    set trunk_net [odb::dbNet_create $block "scan_en_trunk_$column"]
+    set trunk_net [odb::dbNet_create $block "scan_en_trunk_${column}_y"]
     set leaf_points {}
     for {set start 0} {$start < [llength $members]} {incr start $size} {
         set group [lrange $members $start [expr {$start + $size - 1}]]
-        set leaf_net [odb::dbNet_create $block "scan_en_leaf_${column}_$leaves"]
+        set leaf_net [odb::dbNet_create $block "scan_en_leaf_${column}_${leaves}_y"]
         foreach member $group {
             set iterm [lindex $member 2]
             $iterm disconnect
