@@ -31,6 +31,7 @@ step flow make ci-flow
 step equiv make equiv
 step early make early
 step floorplan-check-rejects-bad-input make check-floorplan-bad
+step pin-order-rejects-bad-input make pin-order-bad
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
