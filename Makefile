@@ -169,12 +169,15 @@ CTS_SETTINGS   = $(DONT_USE_CELLS) $(PADDED_CELLS) $(CTS_BALANCE_CLOCKS) $(CTS_B
 ROUTE_SETTINGS = $(DONT_USE_CELLS) $(PADDED_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) \
                  $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(SLEW_MARGIN) $(FILL_CELLS) \
                  $(EXTRACTION_RULES) $(ROUTE_ITERATIONS)
+ECO_SETTINGS   = $(DONT_USE_CELLS) $(PADDED_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_SLEW_MARGIN) \
+                 $(ECO_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(FILL_CELLS) $(EXTRACTION_RULES) $(ROUTE_ITERATIONS)
 GDS_SETTINGS   = $(TOP) $(GDS_LAYER_MAP) $(GDS_ALLOW_EMPTY)
 
-.PHONY: cts route final gds picture signoff views
+.PHONY: cts route eco final gds picture signoff views
 
 cts: $(BUILD_DIR)/6_cts.odb
 route: $(BUILD_DIR)/7_route.odb
+eco: $(BUILD_DIR)/7_eco.odb
 final: $(BUILD_DIR)/8_final.def
 gds: $(BUILD_DIR)/8_final.gds
 
@@ -184,7 +187,10 @@ $(STAMPS)/cts: $(BUILD_DIR)/5_place.odb $(LATE_VIEWS) flow/cts.tcl FORCE
 $(STAMPS)/route: $(BUILD_DIR)/6_cts.odb $(LATE_VIEWS) flow/route.tcl FORCE
 	$(call update_stamp,$(ROUTE_SETTINGS))
 
-$(STAMPS)/final: $(BUILD_DIR)/7_route.odb $(LATE_VIEWS) flow/final.tcl FORCE
+$(STAMPS)/eco: $(BUILD_DIR)/7_route.odb $(LATE_VIEWS) flow/eco.tcl FORCE
+	$(call update_stamp,$(ECO_SETTINGS))
+
+$(STAMPS)/final: $(BUILD_DIR)/7_eco.odb $(LATE_VIEWS) flow/final.tcl FORCE
 	$(call update_stamp,$(TOP))
 
 $(STAMPS)/gds: $(BUILD_DIR)/8_final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) \
@@ -197,8 +203,11 @@ $(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts
 $(BUILD_DIR)/7_route.odb: $(STAMPS)/route
 	$(call run_layout,flow/route.tcl,$(BUILD_DIR)/6_cts.odb,$(LOGS)/7_route.log)
 
+$(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco
+	$(call run_layout,flow/eco.tcl,$(BUILD_DIR)/7_route.odb,$(LOGS)/7_eco.log)
+
 $(BUILD_DIR)/8_final.def: $(STAMPS)/final
-	$(call run_layout,flow/final.tcl,$(BUILD_DIR)/7_route.odb,$(LOGS)/8_final.log)
+	$(call run_layout,flow/final.tcl,$(BUILD_DIR)/7_eco.odb,$(LOGS)/8_final.log)
 
 $(BUILD_DIR)/8_final.v: $(BUILD_DIR)/8_final.def
 	@test -f $@

@@ -1217,19 +1217,26 @@ The following table lists the twelve runs, each selected by ``+test=NAME``.
        that carried 100 messages being disabled and set up again with depth
        0.
    * - ``core_reset``
-     - A core reset in mid-traffic. No handshake after assertion, SLVERR
-       during initialization, and traffic and a register access in the
-       first cycle after it ends.
+     - A core reset alone while a payload beat, a completion, a credit and
+       a register read are in flight. The six forced outputs are low from
+       assertion to release, no handshake completes, core-domain registers
+       return SLVERR during initialization, and the control and sensor
+       domains keep their registers and samples. A completion and a payload
+       beat waiting at the release are accepted at edge 263 and not before.
    * - ``ctl_reset``
      - A control reset alone in mid-traffic, including one during a
-       queue-context write. Traffic and queue contexts are unaffected, the
-       sensor is sent the reset enable and trim, and an access in the first
-       cycle after the reset ends completes.
+       queue-context write, which then holds the old or the new context
+       whole. Traffic and queue contexts are unaffected, the sensor is sent
+       the reset enable and trim, and a read waiting at the release is not
+       accepted at edges 1 and 2 and completes with OKAY.
    * - ``sensor``
      - Enable and trim at the sensor pins within 8 ``sns_clk`` cycles, the
        sample handshake and the alarm threshold. A sensor reset in
-       mid-sample, and a sensor reset after the trim was written twice,
-       after which the current trim is sent again.
+       mid-sample and one in mid-traffic with a status read in flight,
+       longer than a sample period: no sample arrives, the control registers
+       and ``ot_alarm`` keep their state and traffic flows. A read and a
+       trim write in the first cycle after the release complete, and the
+       next sample carries the new trim.
    * - ``stress``
      - Random traffic with stalls on ``m_axi_awready``, ``m_axi_wready`` and
        ``crd_ready``, messages of up to 64 beats and slot reuse in the cycle

@@ -220,6 +220,13 @@ export HOLD_BUFFER_PERCENT  = 40
 # after routing had them inside it.
 export SLEW_MARGIN          = 30
 
+# Repair on the routed layout's extracted wires. The flow's extraction put
+# pins up to 1% over the slew limit after routing (r11); sign-off's differs
+# from it by a few percent, so 10% is kept in hand there, and hold keeps
+# the margin of the earlier repairs.
+export ECO_SLEW_MARGIN      = 10
+export ECO_HOLD_MARGIN      = 5
+
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
