@@ -176,8 +176,9 @@ export SCAN_EXCLUDE         = *reset*.stage1_n* *reset*.stage2_n*
 # first stage.
 export SCAN_NOT_LAST        = *u_sync*.stage1*
 
-# The chain ends reach scan_out through a gate with scan_en.
-export SCAN_OUT_GATE        = AND2x2_ASAP7_75t_L
+# The chain ends reach scan_out through a gate with scan_en and a port
+# buffer.
+export SCAN_OUT_GATE        = AND2x2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Scan enable tree: leaf buffer and its loads, trunk buffer, column width
 # in um. A leaf drives 24 scan enables of 1.05 fF and about 15 fF of wire

@@ -5,7 +5,9 @@
 
 set scan_master [[ord::get_db] findMaster $::env(SCAN_CELL)]
 set lockup_master [[ord::get_db] findMaster $::env(LOCKUP_CELL)]
-set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+lassign $::env(SCAN_OUT_GATE) gate_name port_buffer_name
+set gate_master [[ord::get_db] findMaster $gate_name]
+set port_buffer_master [[ord::get_db] findMaster $port_buffer_name]
 
 # The clock port behind a clock pin, through clock gates and buffers
 proc clock_port {iterm} {
@@ -184,11 +186,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $previous_net
     [$gate findITerm B] connect $scan_enable
-    set out_net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
-    [$gate findITerm Y] connect $out_net
-    $bterm connect $out_net
+    set gate_net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+    [$gate findITerm Y] connect $gate_net
     $gate setLocation {*}[[lindex $previous 0] getLocation]
     $gate setPlacementStatus PLACED
+
+    # The port buffer is placed here, since the gate's output is constant in
+    # functional mode, where port buffering passes it by.
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $gate_net
+    set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    [$buffer findITerm Y] connect $out_net
+    $bterm connect $out_net
+    $buffer setLocation {*}[[lindex $previous 0] getLocation]
+    $buffer setPlacementStatus PLACED
 
     puts [format "scan_stitch: chain %d, %d flip-flops from scan_in\[%d\] to scan_out\[%d\]" \
         $chain [llength $route] $chain $chain]

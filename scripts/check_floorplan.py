@@ -447,7 +447,7 @@ def single_stage(master):
 
 def check_scan(report, design, masters):
     scan_cell, lockup = setting("SCAN_CELL"), setting("LOCKUP_CELL")
-    out_gate = setting("SCAN_OUT_GATE")
+    out_gate = setting("SCAN_OUT_GATE").split()[0]
     excluded = setting("SCAN_EXCLUDE").split()
     not_last = setting("SCAN_NOT_LAST").split()
     chains = int(setting("SCAN_CHAINS"))
