@@ -32,7 +32,8 @@ block is placed in R0 only, with the host port facing north.
    * - Core
      - 672.30 x 112.86 um, inset 1.08 um on every side
    * - North edge
-     - 662 signal pins on M5 (host write master, ``clk``, ``rst_n``)
+     - 662 signal pins: the host write master and ``clk`` on M5, ``rst_n``
+       on M7
    * - South edge
      - 1,180 signal pins on M5 and M7 (payload, completion and credit
        channels)
@@ -161,7 +162,11 @@ section 2):
 
 * Assertion may come at any time, asynchronously. From the moment the port
   falls every ``valid`` and ``ready`` output of that domain is low, so no
-  transfer completes on an edge at which the reset is asserted.
+  transfer completes on an edge at which the reset is asserted. The reset
+  port gates those outputs directly, a path from pin to pin that is timed
+  with the port budgets of section 4.1 (``rst_n`` arrives at the clock's
+  mean insertion delay and the outputs leave their output budget), so the
+  chip times ``rst_n`` like any other core input.
 * Release may also come at any time. It is synchronized inside the block,
   whose path from the port to its synchronizer is bounded to one period of
   the domain's clock, so the chip needs no timing on the reset net.

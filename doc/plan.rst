@@ -1295,7 +1295,8 @@ stands in signoff/pending under the key given.
        chain's length.
      - every chain
    * - ``reset_xcheck``
-     - A short four-state simulation with the simulator, after each reset.
+     - A short four-state simulation of the final netlist with the
+       simulator, from unknown register states, after each reset.
      - no ``valid``, ``ready``, ``ot_alarm`` or other control output
        unknown
    * - ``utilization``
