@@ -17,7 +17,8 @@ message's slot is returned to the transport engine as a credit.
 
 This document defines what is seen at the ports and registers. Every rule
 that a testbench needs is stated here once. ``NUM_QUEUES`` is the number of
-queues tracked on chip (256 in the planned configuration).
+queues tracked on chip. It is 128 in the block as built, and values from
+128 to 512 are accepted.
 
 2. Clocks and Resets
 ====================

@@ -25,8 +25,8 @@ sensor is the macro ``thermal_sensor`` (instance ``u_sensor``), whose LEF,
 Liberty and simulation model the project writes, as described in Cupid-CQW
 Thermal and Droop Sensor. The block always tracks 512 message slots. The only
 sizing parameter is ``NUM_QUEUES``, the number of queues tracked on chip,
-planned at 256 and accepted from 128 to 512. Throughput does not depend on
-it.
+set at 128 (section 1.2) and accepted from 128 to 512. Throughput does not
+depend on it.
 
 1.2 Size
 --------
@@ -770,6 +770,12 @@ the port buffer and the wire to the pin.
      - 1,375
      - 1,125
      - 1,050
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - ``clk``
+     - 50%
+     - 625
+     - 625
+     - 587.5
    * - ``scan_in``, ``scan_out`` and the traffic ports in ``shift``
      - shift clock
      - 40%
@@ -778,10 +784,18 @@ the port buffer and the wire to the pin.
      - 5,700
 
 Every output is driven from a register and every input is taken into one,
-and those registers are placed next to their pins. Budgets count from the
+and those registers are placed next to their pins. Two kinds of output
+pass one gate after the register: the ``valid`` and ``ready`` outputs that a
+reset port forces low (section 2.2), and each ``scan_out``, gated by
+``scan_en`` and buffered at its port. Budgets count from the
 mean clock arrival and the insertion delay is not charged against them, but
 the port registers of each clock must lie within 5% of its period of the
 mean (62.5 ps on ``clk``, 125 ps on ``ctl_clk``).
+
+In functional mode the scan ports are timed on ``clk`` with half its period
+outside the block. Each chain starts and ends beside its ports on the west
+edge, so the other half covers the wire to its first flip-flop and from its
+last one.
 
 5.5 Outline
 -----------
@@ -839,7 +853,8 @@ first row edge above 56.8 um, and ends at 103.77 um. The core is therefore
 385 rows or 103.95 um high. The width is then 64,212.8 / 103.95 = 617.73 um,
 rounded up to 11,440 sites of 0.054 um. A margin of 1.08 um (four rows)
 surrounds the core, where pin wires can step around the supply straps. The
-following table gives the resulting outline.
+following table gives the resulting planned outline, which the measured
+outline at RTL freeze replaced.
 
 .. list-table::
    :header-rows: 1
@@ -861,9 +876,12 @@ The outline is fixed at RTL freeze from the measured cell area. At 128
 queues the placed cells, taps and macros cover 39,309 um2 (run record r03).
 At 52% and 6:1 this gives a core of 672.3 x 112.86 um (12,450 sites by 418
 rows), a die of 674.46 x 115.02 um and 51.8% utilization. The larger height
-widens the channel between the staging banks from 10 to 18.6 um. The region
-bounds in x of section 5.7 scale with the core width. Coordinates in this
-document are core coordinates unless they are given for the die.
+widens the channel between the staging banks from 10 to 19.08 um. That is
+the 18.6 um asked for, rounded up to the first row edge where the north
+bank's pins meet the M4 tracks. The region bounds in x are set for a 620 um
+core and scale with the core width, by 672.30 / 620 = 1.0844. Section 6.1
+gives both. Coordinates in this document are core coordinates unless they
+are given for the die.
 
 5.6 Pins
 --------
@@ -872,8 +890,9 @@ The block has 1,971 signal pins: 662 on the north edge, 1,180 on the south
 edge, 129 on the west edge and none on the east. Pins on the long edges use
 the vertical layers M5 (48 nm pitch) and M7 (64 nm pitch), and pins on the
 west edge use the horizontal layer M4 (48 nm pitch). Pins of one layer are at
-least three tracks apart (0.144 um on M5). The following table compares each
-group with the tracks of its span.
+least three tracks apart (0.144 um on M5). The spans on the long edges
+follow the regions of section 6.1, scaled to the 672.30 um core. The
+following table compares each group with the tracks of its span.
 
 .. list-table::
    :header-rows: 1
@@ -888,59 +907,75 @@ group with the tracks of its span.
    * - North
      - ``m_axi_*``
      - 660
-     - 225 to 330
+     - 243.98 to 357.84
      - M5
-     - 2,187
-     - 3.3
+     - 2,372
+     - 3.6
    * - North
-     - ``clk``, ``rst_n``
-     - 2
-     - at mid-length, 308.88
+     - ``clk``
+     - 1
+     - at mid-length, 336.13
      - M5
+     -
+     -
+   * - North
+     - ``rst_n``
+     - 1
+     - 232.79
+     - M7
      -
      -
    * - South
      - ``pay_data``, ``pay_strb``, ``pay_addr``
      - 624
-     - 50 to 185
+     - 54.22 to 200.61
      - M5
-     - 2,812
-     - 4.5
+     - 3,049
+     - 4.9
    * - South
      - ``pay_valid``, ``pay_ready``, ``pay_slot``, ``pay_last``
      - 12
-     - 186 to 200
+     - 201.61 to 216.62
      - M5
-     - 291
-     - 24.3
+     - 312
+     - 26.0
    * - South
      - ``cpl_valid``, ``cpl_ready``, ``cpl_queue``, ``cpl_slot``,
        ``cpl_arm``, ``crd_*``
      - 32
-     - 225 to 250
+     - 243.98 to 271.09
      - M5
-     - 520
-     - 16.3
+     - 564
+     - 17.6
    * - South
      - ``cpl_entry``
      - 512
-     - 330 to 385
+     - 357.84 to 417.48
      - M5 and M7, alternately
-     - 1,145 and 859
-     - 4.5 and 3.4
+     - 1,242 and 931
+     - 4.9 and 3.6
    * - West
      - ``s_axil_*``, ``ot_alarm``, control and sensor clocks and resets,
        scan
      - 129
-     - 2 to 101.95
+     - 2 to 110.86
      - M4
-     - 2,082
-     - 16.1
+     - 2,267
+     - 17.6
 
-The ``cpl_entry`` group is the densest. On M5 alone it would have 2.2 tracks
+The ``cpl_entry`` group is the densest. On M5 alone it would have 2.4 tracks
 per pin, below the minimum of three, and its pins therefore alternate between
 M5 and M7. Because the macros obstruct only M1 to M4, pins on M5 and M7 may
 lie over a macro that is flush with the edge.
+
+The core reset forces six outputs low through a gate beside each port
+(section 2.2), a path from pin to pin within one port budget. The ports it
+reaches are ``pay_ready``, ``cpl_ready``, ``crd_valid``, ``m_axi_awvalid``,
+``m_axi_wvalid`` and ``m_axi_bready``. The floorplan script finds them in
+the netlist and places ``rst_n`` on the north edge where the farthest of them
+is nearest, at a Manhattan distance of 144.4 um. That point is
+x = 232.79 um (233.87 um on the die), west of the ``m_axi_*`` pins, and
+``rst_n`` takes M7 there because the north pins leave it free.
 
 5.7 Power and IR Drop
 ---------------------
@@ -966,7 +1001,8 @@ The static drop is limited at the SS corner, as the following table gives.
 The analysis uses 3 mW for each ``fakeram_256x128`` and ``fakeram7_64x256``
 and 1.5 mW for each other macro and for the sensor. The core macros thus draw
 57 mW on ``VDD``, of which the store takes 30 mW and the staging 18 mW. The
-following table gives the densest regions.
+following table gives the densest regions, with the bounds of section 6.1
+scaled to the 672.30 um core.
 
 .. list-table::
    :header-rows: 1
@@ -975,20 +1011,21 @@ following table gives the densest regions.
      - Macro power
      - Area
      - Density
-   * - Store, east of the sensor (385 to 600 um)
+   * - Store, east of the sensor (417.48 to 650.61 um)
      - 30 mW
-     - 215 x 103.95 um
-     - 1.34 W/mm2
-   * - Staging, west of the sensor (50 to 185 um)
+     - 233.14 x 112.86 um
+     - 1.14 W/mm2
+   * - Staging, west of the sensor (54.22 to 200.61 um)
      - 18 mW
-     - 135 x 103.95 um
-     - 1.28 W/mm2
+     - 146.39 x 112.86 um
+     - 1.09 W/mm2
 
-At 0.63 V the store region draws 2.13 A/mm2 from the macros alone. With each
-rail fed on its own M9 straps at most 50 um apart, one feed serves at most
-50 x 103.95 um, which is 11.1 mA. The grid from a feed to the farthest point
-it serves must therefore stay below 15.75 mV / 11.1 mA = 1.4 ohm, before the
-cells' own current is added from the sign-off power run.
+At 0.63 V the store region draws 1.81 A/mm2 from the macros alone. Each
+rail is fed from pads 50 um apart in two rows about the middle of the strip
+(section 8), so one pad serves at most 50 x 56.43 um, which is 5.1 mA. The
+grid from a pad to the farthest point it serves must therefore stay below
+15.75 mV / 5.1 mA = 3.1 ohm, before the cells' own current is added from the
+sign-off power run.
 
 The sensor draws 1.5 mW / 0.63 V = 2.38 mA, so the path from the
 ``VDD_SENSOR`` pad to the sensor's supply pins must stay below
@@ -997,6 +1034,26 @@ The sensor draws 1.5 mW / 0.63 V = 2.38 mA, so the path from the
 These limits are the block's share. The drop from the chip's bumps to the
 block's feed points belongs to the chip level and adds to them.
 
+Sign-off measured the static drop on the routed layout of run r05, with
+ideal supplies at the feed points of section 8, as the following table
+gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Measured drop
+     - Part of the limit used
+   * - ``VDD``
+     - 1.54% (9.68 mV)
+     - 61%
+   * - ``VSS``
+     - 1.27% (8.01 mV)
+     - 51%
+   * - ``VDD_SENSOR``
+     - 0.05% (0.32 mV)
+     - 3%
+
 6. Floorplan
 ============
 
@@ -1004,33 +1061,42 @@ block's feed points belongs to the chip level and adds to them.
 -----------
 
 The strip is laid out west to east in the order of its data flow, as the
-following table shows. The x ranges are given for a 620 um core and scale
-with the core width.
+following table shows. The x ranges are set for a 620 um core and scale
+with the core width, and the table gives them in both frames. The sensor
+alone is placed by its own rule (section 6.3).
 
 .. list-table::
    :header-rows: 1
 
-   * - x range (um)
+   * - x range at 620 um (um)
+     - x range built (um)
      - Contents
    * - 0 to 50
+     - 0 to 54.22
      - Control registers and the sensor crossings' control side, with the
        ``s_axil_*``, clock, reset and scan pins on the west edge.
    * - 50 to 185
+     - 54.22 to 200.61
      - Payload staging in three columns, each holding one 256-bit slice of
        the even bank (flush north) and of the odd bank (flush south). The
-       10 um gap between the banks is a routing channel under a placement
-       blockage.
+       19.08 um gap between the banks is a routing channel under a
+       placement blockage.
    * - 185 to 195
+     - 200.61 to 211.45
      - Sensor interface, beside the sensor's pins on its west edge.
-   * - about 196 to 216
+   * - about 197 to 216
+     - 213.80 to 233.80
      - The sensor and its placement halo (section 6.3).
    * - 225 to 330
+     - 243.98 to 357.84
      - Traffic control: host port, counters, order lists and release, with
        the message-state, count, context and list macros.
    * - 330 to 385
+     - 357.84 to 417.48
      - SEC-DED encoding above the ``cpl_entry`` pins, and the correction and
        read registers of the store.
    * - 385 to 600
+     - 417.48 to 650.61
      - Pending-completion store, ten macros flush with the south edge.
 
 6.2 Macros
@@ -1040,8 +1106,9 @@ Macros are placed flush with a core edge or at least 14 um from it, because
 shorter rows get no taps. Each fakeram has its signal pins on its west edge
 in R0. The store macros are mirrored in pairs whose pins face a common
 channel, and the other macros face a pin channel or the logic to their west.
-The following table gives the placement of each group, with x values for a
-620 um core as in section 6.1.
+The following table gives the placement of each group as built. Each macro
+takes the vertical flip that puts its M4 pins on the tracks nearest the
+wanted row.
 
 .. list-table::
    :header-rows: 1
@@ -1050,52 +1117,55 @@ The following table gives the placement of each group, with x values for a
      - Placement
      - Orientation
    * - Staging, even bank
-     - three macros on the row edge at 56.97 um, flush north within a row,
-       ending at x = 95, 140 and 185 um, each with an 11.75 um pin channel
-       to its west
+     - three macros on the row edge at 65.88 um, flush north within a row,
+       ending at x = 102.96, 151.78 and 200.60 um, each with a pin channel
+       of 15.50 to 15.57 um to its west
      - R0
    * - Staging, odd bank
-     - three macros flush south at the same x, leaving a 10.17 um channel
+     - three macros flush south at the same x, leaving a 19.08 um channel
        between the banks
      - MX
    * - Traffic control
      - three columns stacked from the south edge on row edges, ending at
-       x = 260, 295 and 330 um, holding west to east the two count register
-       files (67.2 um high), the two message-state macros (84 um) and the
-       context and list macros (84 um)
-     - R0, pins facing the logic to the west
+       x = 281.92, 319.86 and 357.78 um, holding west to east the two count
+       register files (67.2 um high), the two message-state macros (84 um)
+       and the context and list macros (84 um)
+     - R0 or MX, pins facing the logic to the west
    * - Store
-     - five pairs flush south from x = 385 um at a pitch of 42.98 um, each
-       pair a 16.72 um macro, a 9.54 um channel and a second macro, with
-       neighbouring pairs back to back
-     - MY, then R0
+     - five pairs flush south from x = 417.53 um at a pitch of 46.60 um,
+       each pair a 16.72 um macro, a 13.03 um channel and a second macro,
+       with 0.13 um between neighbouring pairs
+     - R180, then MX
 
 Each store pair holds one 128-bit lane of both banks, and the bank
 multiplexer sits in its channel. The pair nearest the traffic control holds
 the coded queue, arm and closed fields. The count column stands nearest the
 payload and completion control pins. The traffic-control columns end at
-least 19.95 um below the north edge, which leaves the area under the
+least 28.74 um below the north edge, which leaves the area under the
 ``m_axi_*`` pins to the host port's registers.
 
 6.3 Sensor
 ----------
 
-The sensor's centre lies at a third of the die width and at mid-height,
-(206.64, 53.06) um in die coordinates or (205.56, 51.98) um in core
-coordinates, within the site and row grid. The floorplan script derives it
-from the die width. The footprint covers 199.56 to 211.56 by 45.98 to
-57.98 um, and the 4 um placement halo 195.56 to 215.56 by 41.98 to
-61.98 um. No signal wire crosses the sensor on any layer. The sensor's LEF
-obstructs M1 to M7 over its footprint except for its pin shapes on its west
-edge. No design-level routing blockage is used, and a CI check confirms that
-no other signal wire enters the footprint.
+The sensor's centre lies at a third of the die width and at mid-height. The
+floorplan script derives it from the die and rounds the origin to the
+0.192 um common grid of the M4 and M7 tracks, where the sensor's signal and
+supply pins meet them. The placement halo takes up the part sites around
+it. The origin is (218.880, 51.456) um and the centre (224.880, 57.456) um
+in die coordinates, or (217.800, 50.376) um and (223.800, 56.376) um in core
+coordinates. The footprint covers 217.80 to 229.80 by 50.38 to 62.38 um,
+and the 4 um placement halo 213.80 to 233.80 by 46.38 to 66.38 um. No
+signal wire crosses the sensor on any layer. The sensor's LEF obstructs M1
+to M7 over its footprint except for its pin shapes on its west edge. No
+design-level routing blockage is used, and a CI check confirms that no other
+signal wire enters the footprint.
 
 6.4 Routing Through the Strip
 -----------------------------
 
 Two vertical cuts carry the most horizontal wiring. At the sensor column the
 staged W beat (577 bits), the write descriptors (65 bits) and the count
-updates pass above and below the halo, where 83.95 um of height stays open.
+updates pass above and below the halo, where 92.86 um of height stays open.
 At the west end of the store the coded entry travels east to the store and
 the read word travels back west. The following table compares them with the
 horizontal tracks on M4 and M6, less about a sixth of M6 for its straps.
@@ -1107,14 +1177,14 @@ horizontal tracks on M4 and M6, less about a sixth of M6 for its straps.
      - Signals
      - Tracks
      - Use
-   * - Sensor column (x = 205.56 um)
+   * - Sensor column (x = 223.80 um)
      - about 650
-     - 1,749 on M4, 1,102 on M6
-     - 23%
-   * - West end of the store (x = 385 um)
+     - 1,935 on M4, 1,219 on M6
+     - 21%
+   * - West end of the store (x = 417.53 um)
      - 1,184 (592 each way)
-     - 415 on M4 above the macros, 1,364 on M6
-     - 67%
+     - 601 on M4 above the macros, 1,481 on M6
+     - 57%
 
 The store cut is the busiest, and the global route's overflow is watched
 there.
@@ -1122,12 +1192,12 @@ there.
 7. Clock Structure
 ==================
 
-The ``clk`` pin lies at mid-length on the north edge (x = 308.88 um). Its
+The ``clk`` pin lies at mid-length on the north edge (x = 336.13 um). Its
 tree has a BUFx12 trunk along the strip to both ends, then local branches to
 the registers. The trunk is estimated on M5 with the kit's 19.3 ohm/um and
 0.172 fF/um. A BUFx12 (1.16 fF input) driving 60 um of trunk and a branch
 takes about 40 ps at SS, the wire about 10 ps more, and the slew at the next
-buffer stays below 40 ps. About six stages on each 310 um half reach the
+buffer stays below 40 ps. About six stages on each 336 um half reach the
 trunk ends in about 0.3 ns, and the insertion delay at the registers is
 estimated at 0.45 ns at SS.
 
@@ -1149,18 +1219,25 @@ The grid has M1 and M2 rails along the rows, M5 and M6 straps, and a mesh on
 M7, M8 and M9. Macros connect through their M4 supply pins to M5 straps
 above them. Signals use M1 to M7, and M8 and M9 carry only supply.
 
-``VDD`` and ``VSS`` are each fed at twelve points on their own M9 straps. The
-feeds nearest the sensor lie 25 um to either side of its centre, and the
-others follow every 50 um from there (30.6 to 580.6 um for the planned
-outline). ``VDD`` feeds lie in the upper half of the strip and ``VSS`` feeds
-in the lower half. These points are given to sign-off as the power
-sources.
+``VDD`` and ``VSS`` are each fed from 26 pads of 12 x 12 um over their own
+M9 straps. The pads stand in two rows 50 um apart about the middle of the
+strip (y = 32.51 and 82.51 um in die coordinates), and each row holds 13
+pads of each net at a pitch of 50 um. The two nets alternate along a row
+every 25 um. The ``VDD`` pads nearest the sensor lie 25 um to either side of
+its centre, and a ``VSS`` pad lies at the sensor's x in each row. In die
+coordinates the ``VDD`` pads run from x = 49.88 to 649.88 um and the ``VSS``
+pads from 24.88 to 624.88 um. Each pad covers one M9 strap of its net. The
+points every 2 um along that strap under each pad are given to sign-off as
+the power sources, 182 for each net.
 
-``VDD_SENSOR`` is a separate net. It comes from its own pad over the sensor
-and reaches the sensor's supply pins through a local stack of vias. The core
-``VDD`` straps leave that pad's footprint clear, the nearest core ``VDD``
-feeds lie within 50 um of it, and ``VSS`` is common to the core and the
-sensor. The drop is checked on the floorplan's grid before routing.
+``VDD_SENSOR`` is a separate net. Its own pad lies over the sensor, where
+three M9 bars across the footprint form the net's port and reach the
+sensor's supply pins through M8 bars and a local stack of vias. It is fed
+at 21 points on those bars. The core ``VDD`` straps on M8 and M9 leave the
+footprint clear, the nearest core ``VDD`` pads lie 25 um to either side of
+the sensor's centre, and ``VSS`` is common to the core and the sensor. The
+drop is estimated on the placed grid before routing, with the macro powers
+of section 5.7.
 
 9. Verification
 ===============
