@@ -20,7 +20,9 @@ SHIFT_CLOCKS = ("clk", "ctl_clk", "sns_clk")
 INACTIVE_RESETS = ("rst_n", "ctl_rst_n", "sns_rst_n")
 
 
-def cell_kind(cell):
+def cell_kind(cell, name=""):
+    if cell.startswith("AND2") and name.startswith("scan_out_gate"):
+        return "gate"
     if cell.startswith("SDFH"):
         return "scan"
     if cell.startswith("DLL"):
@@ -33,7 +35,8 @@ def cell_kind(cell):
 
 
 # Input and output pin of each kind of cell on a chain
-CHAIN_PINS = {"scan": ("SI", "QN"), "lockup": ("D", "Q"), "buffer": ("A", "Y"), "inverter": ("A", "Y")}
+CHAIN_PINS = {"scan": ("SI", "QN"), "lockup": ("D", "Q"), "buffer": ("A", "Y"), "inverter": ("A", "Y"),
+              "gate": ("A", "Y")}
 
 
 def bare(net):
@@ -47,8 +50,8 @@ def bare(net):
 def trace_chains(instances, assigns, chains):
     """Length in flip-flops, inversion and lockup latches of each chain."""
     loads = collections.defaultdict(list)
-    for index, (cell, _, pins) in enumerate(instances):
-        kind = cell_kind(cell)
+    for index, (cell, name, pins) in enumerate(instances):
+        kind = cell_kind(cell, bare(name))
         if kind:
             net = pins.get(CHAIN_PINS[kind][0])
             if net:
@@ -65,8 +68,8 @@ def trace_chains(instances, assigns, chains):
         for alias in aliases.get(net, []):
             stops += next_stops(alias, inverted, depth + 1)
         for index in loads.get(net, []):
-            cell, _, pins = instances[index]
-            kind = cell_kind(cell)
+            cell, name, pins = instances[index]
+            kind = cell_kind(cell, bare(name))
             if kind in ("scan", "lockup"):
                 stops.append((kind, index, inverted))
             elif depth < 32:
