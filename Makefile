@@ -326,8 +326,9 @@ SIGNOFF_OUT     ?= build/signoff/cqw
 FAST_CELL_LIBS  ?= $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 FAST_MACRO_LIBS ?= $(subst _ss.lib,_ff.lib,$(SLOW_MACRO_LIBS))
 
-# Utilization on the final layout, else on the placement
-UTILIZATION_DEF  = $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
+# Utilization is the starting figure of the specification, on the placement
+# before clock trees and later repair.
+UTILIZATION_DEF  = $(PLACED_DEF)
 
 # The latest netlist with stitched chains
 STITCHED_NETLIST = $(firstword $(wildcard $(BUILD_DIR)/8_final.v) $(BUILD_DIR)/5_place.v)
