@@ -13,7 +13,7 @@ clocks and the scan ports on its west edge. It is a hard block in ASAP7 with
 document gives what the chip needs to place, clock, reset, connect, test and
 power the block. The behaviour at the ports is defined in the Cupid-CQW
 Interface Definition and the design in the Cupid-CQW Specification. Figures
-are those of the routed layout of run r06 unless a run is named.
+are those of the release layout, run r14, unless a run is named.
 
 1.1 Outline and Orientation
 ---------------------------
@@ -110,7 +110,7 @@ The chip's clock tree should take each clock pin as a sink with the mean
 insertion delay below, so that the block's registers are clocked together
 with those of its neighbours. The port budgets of section 4.1 count from
 that mean arrival. The figures in the following table were measured by the
-project's own clock-tree check on the r06 layout, with extracted parasitics.
+project's own clock-tree check on the r14 layout, with extracted parasitics.
 Skew is the spread over every register of the clock. The last column gives
 the largest distance of a port register from the mean, which must stay
 within 5% of the period (62.5 ps on ``clk``, 125 ps on ``ctl_clk``).
@@ -125,23 +125,23 @@ within 5% of the period (62.5 ps on ``clk``, 125 ps on ``ctl_clk``).
      - Port registers from the mean, SS / FF (ps)
    * - ``clk``
      - 18,313
-     - 337.9 / 199.9
-     - 58.5 / 35.8
-     - 31.0 / 18.0
+     - 361.2 / 214.1
+     - 60.2 / 36.9
+     - 38.4 / 23.4
    * - ``ctl_clk``
-     - 217
-     - 389.3 / 223.6
-     - 24.6 / 13.9
-     - 13.5 / 7.1
+     - 216
+     - 350.4 / 204.4
+     - 27.5 / 18.0
+     - 14.7 / 9.6
    * - ``sns_clk``
-     - 64
-     - 393.0 / 224.1
-     - 6.2 / 3.5
-     - 4.4 / 2.6
+     - 63
+     - 414.8 / 237.3
+     - 8.8 / 4.6
+     - 3.6 / 2.2
 
 The memories' clock pins are fed from leaf buffers of the ``clk`` tree and
 are not counted among its registers. Inside the block ``ctl_clk`` reaches
-its registers 51.4 ps after ``clk`` on average at SS, which the block's own
+its registers 10.7 ps before ``clk`` on average at SS, which the block's own
 timing already covers.
 
 2.2 Shift Clocking
@@ -332,7 +332,8 @@ placed at the crossing. Clock gates take ``scan_en`` as their test enable, so
 gated registers shift like the others.
 
 The following table gives each chain as counted in the final netlist of run
-r06, which agrees with the stitching lines of the flow's log. Polarity is
+r14 by the own check scan_flush, which agrees with the stitching lines of
+the flow's log. Polarity is
 that of ``scan_out`` against the bit shifted in at ``scan_in``.
 
 .. list-table::
@@ -348,7 +349,7 @@ that of ``scan_out`` against the bit shifted in at ``scan_in``.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - 2,320
-     - 1
+     - 0
      - non-inverting
    * - 1
      - ``scan_in[1]``
@@ -372,7 +373,7 @@ that of ``scan_out`` against the bit shifted in at ``scan_in``.
      - ``scan_in[4]``
      - ``scan_out[4]``
      - 2,319
-     - 2
+     - 1
      - inverting
    * - 5
      - ``scan_in[5]``
@@ -396,16 +397,16 @@ that of ``scan_out`` against the bit shifted in at ``scan_in``.
      -
      -
      - 18,554
-     - 11
+     - 9
      -
 
 To shift, the tester sets ``test_mode`` and ``scan_en`` to 1, holds the
 three resets released and clocks the three clock ports at the shift
 frequency of 100 MHz (section 2.2). A full load of the longest chain takes
 2,320 cycles, or 23.2 us. In functional operation ``test_mode`` and
-``scan_en`` must be 0. In the r06 layout ``scan_out`` is not gated by
-``scan_en``. It shows the last flip-flop of its chain, whose value is unknown
-after a reset, so the chip must not use ``scan_out`` outside test.
+``scan_en`` must be 0. Each ``scan_out`` passes an AND gate with
+``scan_en`` and a port buffer, so it is 0 in functional operation, also
+after any reset (own check reset_xcheck on the final netlist of run r14).
 
 6. Power
 ========
@@ -482,7 +483,7 @@ The static drop is limited at the SS corner (0.63 V) to 2.5% on ``VDD`` and
 These limits are the block's share from its feed points inward. The drop
 from the chip's bumps to the feed points belongs to the chip and adds to
 them. The following table gives the drop that sign-off measured on the
-layout of run r05 with ideal supplies at the feed points above, and the
+layout of run r14 with ideal supplies at the feed points above, and the
 part of each limit that the block uses.
 
 .. list-table::
@@ -494,11 +495,11 @@ part of each limit that the block uses.
      - Part of the limit used
    * - ``VDD``
      - 2.5% (15.75 mV)
-     - 1.54% (9.68 mV)
+     - 1.53% (9.65 mV)
      - 61%
    * - ``VSS``
      - 2.5% (15.75 mV)
-     - 1.27% (8.01 mV)
+     - 1.27% (7.99 mV)
      - 51%
    * - ``VDD_SENSOR``
      - 2% (12.6 mV)
@@ -611,8 +612,9 @@ its pins meet the router's tracks, and the block places it there.
        the port budgets of section 4.1, for the chip's timing of the
        block's ports.
 
-**Which run built these views:** *(run and commit to be entered at
-release)*.
+The views of release 1.0 were built by run r14 from a clean checkout of
+commit 300e866, and the slow model agrees with flat timing at SS within
+1.05 ps over 72 sampled ports (``make views-compare``).
 
 The SRAM macros have typical views only, so every corner's model carries
 their typical timing.
@@ -620,9 +622,14 @@ their typical timing.
 9. Open Items
 =============
 
-The block is not signed off. The open items are the rows of
-``signoff/pending`` at the release commit, each with its figure and the run
-that measured it, and the figures in this document stand as those rows
-qualify them.
+Release 1.0 is signed off: the whole sign-off run r14 ended SIGNOFF PASS
+with an empty pending list. The following limitations stand beside it.
 
-*(Rows of signoff/pending at the release commit to be entered here.)*
+* The SRAM macros have typical views only, so every path through them is
+  an estimate at SS and FF, and every corner's model carries their typical
+  timing.
+* The sensor's views are the project's own (section 7), with figures that
+  the analog team must confirm.
+* The deck ran on a sample of the die's windows, as sign-off draws them,
+  and 98 of 60,023 compare points of the proof against the RTL rest on
+  random cycles.

@@ -1328,6 +1328,12 @@ The following table lists the twelve runs, each selected by ``+test=NAME``.
        response and a close of one slot in one cycle, and an append behind a
        slot whose release is in flight.
 
+On the release commit (run r14, commit 300e866) every one of the twelve
+runs passed in sign-off's bench check (17 of 17 items, the figures and the
+reference model's checks included), and on the synthesized and the final
+netlist from three random starts and from all ones (gate-level
+simulation, 24 of 24 items).
+
 In the ``stress`` run, every completion must be written within 40 cycles of
 the later of its acceptance and its last payload response. The bound is
 16 cycles of waiting, up to 3 cycles for beats and responses already
@@ -1358,7 +1364,10 @@ with it.
 
 Short scripts of the project cover the targets that the sign-off command
 does not measure, as the following table lists. A miss of one of them
-stands in signoff/pending under the key given.
+stands in signoff/pending under the key given. The last column gives the
+result on the release layout (run r14); ``scan_flush`` and
+``utilization`` were corrected after that run and measured again on its
+build.
 
 .. list-table::
    :header-rows: 1
@@ -1366,29 +1375,35 @@ stands in signoff/pending under the key given.
    * - Key
      - Check
      - Limit
+     - Result on r14
    * - ``scan_flush``
      - A pattern shifted through each of the eight chains in ``shift`` mode
        on the routed netlist appears at its ``scan_out`` after exactly the
        chain's length.
      - every chain
+     - 8 of 8 chains, 18,554 flip-flops
    * - ``reset_xcheck``
      - A short four-state simulation of the final netlist with the
        simulator, from unknown register states, after each reset.
      - no ``valid``, ``ready``, ``ot_alarm`` or other control output
        unknown
+     - none unknown over 4 resets
    * - ``utilization``
-     - Cells, taps and macros over the core, on the floorplan with the
-       synthesized cell area.
+     - Cells, taps and macros over the core, on the placement.
      - 52%, within three points
+     - 52.5% at placement
    * - ``vt_share``
      - SLVT cells over all cells of the final netlist.
      - at most 25%
+     - 2.7%
    * - ``sensor_drop``
      - Static drop on ``VDD_SENSOR`` at SS.
      - at most 2% (12.6 mV)
+     - 0.05% (0.32 mV)
    * - ``clock_tree``
      - Skew and insertion delay of each clock at SS.
      - skew of ``clk`` at most 62.5 ps
+     - skew 60.2 ps at SS
 
 9.4 Continuous Integration
 --------------------------

@@ -94,3 +94,83 @@ standard cells, taps and macros.
      - n/a
      - n/a
      - ``r07_bench.rst``
+   * - r08
+     - NUM_QUEUES 128, count fix
+     - routed, flow only
+     - 15.2
+     - 0
+     - 6.4
+     - 8
+     - 368 router
+     - 41,761
+     - ``r08_scan_structure.rst``
+   * - r09
+     - same
+     - routed, flow only
+     - -41.3
+     - -114
+     - 2.7
+     - 11
+     - 5 router (fixed shapes)
+     - 41,717
+     - ``r09_register_file_access.rst``
+   * - r10
+     - reset ports force the outputs
+     - routed, flow only
+     - 25.6
+     - 0
+     - 4.7
+     - 21
+     - 5 router (fixed shapes)
+     - 42,395
+     - ``r10_reset_outputs.rst``
+   * - r11
+     - same
+     - routed; sign-off of ten checks
+     - 47.4
+     - 0
+     - 0.7
+     - 127
+     - 0
+     - 42,244
+     - ``r11_closure_layout.rst``
+   * - r12
+     - same
+     - r11 with the ECO stage
+     - 47.4
+     - 0
+     - 5.7
+     - n/a
+     - 0
+     - 42,497
+     - ``r11_closure_layout.rst``
+   * - r13
+     - same
+     - scan-out port buffers, ECO
+     - 28.9
+     - 0
+     - 8.4
+     - 135
+     - 0
+     - 42,936
+     - ``r11_closure_layout.rst``
+   * - r14
+     - same, commit 300e866
+     - whole sign-off from a clean checkout: SIGNOFF PASS
+     - 28.9 (30.1 at sign-off)
+     - 0
+     - 8.4 (8.3 at sign-off)
+     - 135
+     - 0
+     - 42,936
+     - ``r14_release.rst``
+   * - r15
+     - same
+     - views and timing model against flat timing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r15_views_liberty.rst``

@@ -14,6 +14,15 @@ driving cells and the block's own extracted parasitics. Setup and hold are
 counted from the clock edge at the block's clock port, and clock-to-output
 gives the late and early arrival at the output.
 
+The comparison was repeated on the release layout in run r14, from a clean
+checkout with the views of that run:
+
+.. code-block:: text
+
+   PASS views_liberty: 144 figures of 72 ports, 0 over the tolerance, largest difference 1.05 ps
+
+The figures below are those of the first comparison, on the r06 layout.
+
 .. code-block:: text
 
    derate_liberty: 719 late arcs by 1.05, 719 early arcs by 0.95
