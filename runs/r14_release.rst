@@ -163,7 +163,18 @@ on r14's final netlist:
    PASS scan_flush: 8 of 8 chains flush, 18554 of 18554 scan flip-flops on chains
 
 Both were run again on r14's build with the corrected scripts, not as part
-of the one run.
+of the one run. ``make own-checks`` at commit a9a441f, on the same build
+of the clean checkout, then passed all six:
+
+.. code-block:: text
+
+   PASS utilization: 52.5% (target 52% +- 3) in build/cqw/5_place.def
+   PASS vt_share: SLVT 2.7% of 123408 cells (at most 25%) in build/cqw/8_final.def
+   PASS sensor_drop: VDD_SENSOR 0.05% (0.32 mV) of 0.63 V (at most 2%) in build/signoff/cqw/ir
+   PASS clock_tree: 0 of 6 clock and corner pairs off the port-register limit, ...
+   PASS scan_flush: 8 of 8 chains flush, 18554 of 18554 scan flip-flops on chains, ...
+   PASS reset_xcheck: 0 unknown control outputs over 4 resets, 16 outputs checked, ...
+   own-checks: 0 of 6 failed
 
 The clock-tree check gives these figures at SS and FF:
 
