@@ -198,7 +198,22 @@ The clock-tree check gives these figures at SS and FF:
 
    PASS views_liberty: 144 figures of 72 ports, 0 over the tolerance, largest difference 1.05 ps
 
-5. Flow against Sign-off
+5. Release Bars
+===============
+
+With every sign-off check passed, ``signoff run signoff/cqw.toml --release``
+ran on the same build of the clean checkout (files of commit a9a441f, whose
+design, constraints and flow equal those of 300e866), from 23:47 to 01:03
+UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS cqw: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its ``record`` check found all 19 items within 2% of runs/signoff.csv as
+r14 wrote it.
+
+6. Flow against Sign-off
 ========================
 
 The flow's own figures after the ECO stage were setup +28.9 ps at SS and
