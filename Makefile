@@ -427,3 +427,37 @@ own-checks-bad:
 		| tee $(OWN_DIR)/bad/reset_xcheck.txt
 	grep -q '^  after rst_n     reset: 1 of 16 control outputs unknown (crd_valid)' $(OWN_DIR)/bad/reset_xcheck.txt
 	@echo "own-checks-bad: every check failed on its bad input"
+
+# ----------------------------------------------------------------------------
+# Proofs that the bench's surviving mutants change no output
+# ----------------------------------------------------------------------------
+
+PROOF_DIR = $(BUILD_DIR)/proofs
+PROOFS    = counters_write order_link release_issue
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+mutant-proofs:
+	@mkdir -p $(PROOF_DIR)
+	@failed=0; \
+	for proof in $(PROOFS); do \
+		tests/formal/run.sh $$proof $(abspath $(PROOF_DIR))/$$proof > $(PROOF_DIR)/$$proof.txt 2>&1 || failed=$$((failed + 1)); \
+		tail -n 1 $(PROOF_DIR)/$$proof.txt; \
+	done; \
+	echo "mutant-proofs: $$failed of $(words $(PROOFS)) not proved"; \
+	[ $$failed -eq 0 ]
+
+# The spacing proof must fail once the reset exception is dropped, and the
+# link proof must find a trace when it asks the same of the second entry,
+# which is needed.
+mutant-proofs-bad:
+	@mkdir -p $(PROOF_DIR)/bad
+	! tests/formal/run.sh release_issue $(abspath $(PROOF_DIR))/bad/release_issue SPACING_THROUGH_RESET=1 \
+		| tee $(PROOF_DIR)/bad/release_issue.txt
+	grep -q 'DONE (FAIL' $(PROOF_DIR)/bad/release_issue/sby.log
+	! tests/formal/run.sh order_link $(abspath $(PROOF_DIR))/bad/order_link CHECK_SECOND_ENTRY=1 \
+		| tee $(PROOF_DIR)/bad/order_link.txt
+	! tests/formal/run.sh --bmc 14 order_link $(abspath $(PROOF_DIR))/bad/order_link_trace CHECK_SECOND_ENTRY=1 \
+		| tee $(PROOF_DIR)/bad/order_link_trace.txt
+	grep -q 'DONE (FAIL' $(PROOF_DIR)/bad/order_link_trace/sby.log
+	@echo "mutant-proofs-bad: both bad inputs failed as they must"

@@ -174,3 +174,13 @@ standard cells, taps and macros.
      - n/a
      - n/a
      - ``r15_views_liberty.rst``
+   * - r17
+     - same
+     - proofs of the two surviving mutants (RTL only)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r17_mutant_proofs.rst``

@@ -59,6 +59,10 @@ cycles apart and a link write waits at most one cycle, so the third history
 entry is never needed: this is redundant logic, listed as a weakness of the
 RTL.
 
+That reason for mutant 102 was wrong: the third entry does match. Run r17
+(``r17_mutant_proofs.rst``) proves both mutants equivalent on their units,
+102 because the macro read then returns the same successor.
+
 The store's forwarding branch (``cqw_cstore.sv`` lines 296 and 297,
 ``read2_forward``) is never reached, because store reads are at least two
 cycles apart and a held write leaves its buffer in the next cycle. It is

@@ -33,5 +33,9 @@ step early make early
 step floorplan-check-rejects-bad-input make check-floorplan-bad
 step pin-order-rejects-bad-input make pin-order-bad
 
+# Proofs of the bench's surviving mutants, and their rejection of bad inputs
+step mutant-proofs make mutant-proofs
+step mutant-proofs-reject-bad-input make mutant-proofs-bad
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
