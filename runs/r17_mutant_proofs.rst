@@ -115,7 +115,8 @@ The project's equivalence checker was tried first on mutant 99, with the
 RTL as reference and a synthesized netlist of the mutant at the top. It
 compares macros at their pins, so it reported the extra writes as a
 difference at the write enable of the file ``u_counters.u_acked``, which
-the proof above shows to be harmless (excerpt in ``tools/README.rst``).
+the proof above shows to be harmless. On mutant 102 it ended without an
+answer (excerpts in ``tools/README.rst``).
 Equivalence through a memory's contents is outside what it proves, so the
 open formal tools take this step.
 
