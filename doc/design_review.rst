@@ -18,7 +18,7 @@ Each fix now stands in the Cupid-CQW Specification or the Cupid-CQW
 Interface Definition, shortened to Specification and Interface Definition in
 the table, at the section given. A finding is closed when its covering test
 or run has passed on the current design. Statuses are those of the whole
-sign-off run r14, on commit 300e866, which runs the bench, coverage and
+sign-off run r16, on commit e907325, which runs the bench, coverage and
 mutants as well as the layout checks, and of the project's own checks in
 the same run.
 
@@ -104,7 +104,7 @@ fix and the test or run that covers it.
      - bench run sensor: a sensor reset in mid-sample. signoff timing:
        sensor arcs in func and shift. signoff crossings.
      - closed: sensor run passes; sign-off slack and crossings pass in
-       both modes (r14)
+       both modes (r16)
    * - R7
      - A routing blockage over the whole sensor footprint left its 27 signal
        pins without access.
@@ -113,7 +113,7 @@ fix and the test or run that covers it.
        its pin shapes on one edge (Specification, section 6.3).
      - CI floorplan check, which must fail on a wire drawn over the sensor.
        signoff routing and lvs.
-     - closed: CI check passes; sign-off routing and lvs pass (r14)
+     - closed: CI check passes; sign-off routing and lvs pass (r16)
    * - R8
      - East of the sensor the macros alone draw about 1.3 W/mm2. With VDD
        and VSS on one 50 um bump pitch, each rail's feeds were 70 um
@@ -123,7 +123,7 @@ fix and the test or run that covers it.
        core VDD feeds lie within 50 um of the sensor pad, and the drop is
        checked on the floorplan's grid (Specification, sections 5.7 and 8).
      - signoff ir. Sensor-supply drop script: at most 2%.
-     - closed: sign-off ir passes (r14); own check sensor_drop passes
+     - closed: sign-off ir passes (r16); own check sensor_drop passes
    * - R9
      - A one-write message whose completion came in the cycle after its last
        beat. With one more register on the increment path, the close read an
@@ -262,7 +262,7 @@ fix and the test or run that covers it.
        assertion is synchronized as well (Specification, section 2.2).
      - signoff crossings: reset scheme. Four-state reset simulation. bench
        run ctl_reset: control reset during a queue-context write.
-     - closed: sign-off crossings passes (r14); reset_xcheck passes on
+     - closed: sign-off crossings passes (r16); reset_xcheck passes on
        the final netlist; ctl_reset run passes
    * - C6
      - Queue 7 carries 100 messages after a core reset, is disabled and set

@@ -13,7 +13,7 @@ clocks and the scan ports on its west edge. It is a hard block in ASAP7 with
 document gives what the chip needs to place, clock, reset, connect, test and
 power the block. The behaviour at the ports is defined in the Cupid-CQW
 Interface Definition and the design in the Cupid-CQW Specification. Figures
-are those of the release layout, run r14, unless a run is named.
+are those of the release layout, run r16, unless a run is named.
 
 1.1 Outline and Orientation
 ---------------------------
@@ -110,7 +110,7 @@ The chip's clock tree should take each clock pin as a sink with the mean
 insertion delay below, so that the block's registers are clocked together
 with those of its neighbours. The port budgets of section 4.1 count from
 that mean arrival. The figures in the following table were measured by the
-project's own clock-tree check on the r14 layout, with extracted parasitics.
+project's own clock-tree check on the r16 layout, with extracted parasitics.
 Skew is the spread over every register of the clock. The last column gives
 the largest distance of a port register from the mean, which must stay
 within 5% of the period (62.5 ps on ``clk``, 125 ps on ``ctl_clk``).
@@ -332,7 +332,7 @@ placed at the crossing. Clock gates take ``scan_en`` as their test enable, so
 gated registers shift like the others.
 
 The following table gives each chain as counted in the final netlist of run
-r14 by the own check scan_flush, which agrees with the stitching lines of
+r16 by the own check scan_flush, which agrees with the stitching lines of
 the flow's log. Polarity is
 that of ``scan_out`` against the bit shifted in at ``scan_in``.
 
@@ -406,7 +406,7 @@ frequency of 100 MHz (section 2.2). A full load of the longest chain takes
 2,320 cycles, or 23.2 us. In functional operation ``test_mode`` and
 ``scan_en`` must be 0. Each ``scan_out`` passes an AND gate with
 ``scan_en`` and a port buffer, so it is 0 in functional operation, also
-after any reset (own check reset_xcheck on the final netlist of run r14).
+after any reset (own check reset_xcheck on the final netlist of run r16).
 
 6. Power
 ========
@@ -483,7 +483,7 @@ The static drop is limited at the SS corner (0.63 V) to 2.5% on ``VDD`` and
 These limits are the block's share from its feed points inward. The drop
 from the chip's bumps to the feed points belongs to the chip and adds to
 them. The following table gives the drop that sign-off measured on the
-layout of run r14 with ideal supplies at the feed points above, and the
+layout of run r16 with ideal supplies at the feed points above, and the
 part of each limit that the block uses.
 
 .. list-table::
@@ -612,8 +612,8 @@ its pins meet the router's tracks, and the block places it there.
        the port budgets of section 4.1, for the chip's timing of the
        block's ports.
 
-The views of release 1.0 were built by run r14 from a clean checkout of
-commit 300e866, and the slow model agrees with flat timing at SS within
+The views of release 1.0 were built by run r16 from a clean checkout of
+commit e907325, and the slow model agrees with flat timing at SS within
 1.05 ps over 72 sampled ports (``make views-compare``).
 
 The SRAM macros have typical views only, so every corner's model carries
@@ -622,8 +622,9 @@ their typical timing.
 9. Open Items
 =============
 
-Release 1.0 is signed off: the whole sign-off run r14 ended SIGNOFF PASS
-with an empty pending list. The following limitations stand beside it.
+Release 1.0 is signed off: the whole sign-off run r16 ended SIGNOFF PASS
+with an empty pending list, and the project's own checks passed in the same
+run. The following limitations stand beside it.
 
 * The SRAM macros have typical views only, so every path through them is
   an estimate at SS and FF, and every corner's model carries their typical

@@ -1328,7 +1328,7 @@ The following table lists the twelve runs, each selected by ``+test=NAME``.
        response and a close of one slot in one cycle, and an append behind a
        slot whose release is in flight.
 
-On the release commit (run r14, commit 300e866) every one of the twelve
+On the release commit (run r16, commit e907325) every one of the twelve
 runs passed in sign-off's bench check (17 of 17 items, the figures and the
 reference model's checks included), and on the synthesized and the final
 netlist from three random starts and from all ones (gate-level
@@ -1365,9 +1365,8 @@ with it.
 Short scripts of the project cover the targets that the sign-off command
 does not measure, as the following table lists. A miss of one of them
 stands in signoff/pending under the key given. The last column gives the
-result on the release layout (run r14); ``scan_flush`` and
-``utilization`` were corrected after that run and measured again on its
-build.
+result on the release layout, measured in the same run as the whole
+sign-off (run r16).
 
 .. list-table::
    :header-rows: 1
@@ -1375,7 +1374,7 @@ build.
    * - Key
      - Check
      - Limit
-     - Result on r14
+     - Result on r16
    * - ``scan_flush``
      - A pattern shifted through each of the eight chains in ``shift`` mode
        on the routed netlist appears at its ``scan_out`` after exactly the

@@ -174,6 +174,16 @@ standard cells, taps and macros.
      - n/a
      - n/a
      - ``r15_views_liberty.rst``
+   * - r16
+     - same, commit e907325
+     - whole sign-off and own checks in one run: SIGNOFF PASS, 6 of 6
+     - 28.9 (30.1 at sign-off)
+     - 0
+     - 8.4 (8.3 at sign-off)
+     - 135
+     - 0
+     - 42,936
+     - ``r16_release.rst``
    * - r17
      - same
      - proofs of the two surviving mutants (RTL only)
