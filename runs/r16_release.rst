@@ -19,7 +19,7 @@ checks' corrections of r14 in place. ``make`` ended with status 0.
    PASS views_liberty: 144 figures of 72 ports, 0 over the tolerance, largest difference 1.05 ps
 
 The flow took 14 minutes to the GDS, the sign-off 87 minutes, the own
-checks 13 and the views 5. The 17 figures that ``record`` wrote equal those
+checks 15 and the views 4. The 17 figures that ``record`` wrote equal those
 of r14 in every digit, so runs/signoff.csv is unchanged, and every figure
 of ``runs/r14_release.rst`` section 2 holds for this run.
 
