@@ -68,3 +68,17 @@ equivalent on their units.
 
 The clock-tree check gives the same arrivals as in r14 (``clk`` skew 60.2
 ps at SS and 36.9 ps at FF, against the port-register limit of 62.5 ps).
+
+4. Release Bars
+===============
+
+With every sign-off check passed, ``signoff run signoff/cqw.toml --release``
+ran on the same build of the clean checkout, with the files of commit
+56a8d32, whose design, constraints and flow equal those of e907325, from
+03:23 to 04:48 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS cqw: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its ``record`` check found all 19 items within 2% of runs/signoff.csv.
