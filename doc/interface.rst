@@ -20,6 +20,11 @@ that a testbench needs is stated here once. ``NUM_QUEUES`` is the number of
 queues tracked on chip. It is 128 in the block as built, and values from
 128 to 512 are accepted.
 
+Release 1.1 adds the alarm hysteresis register ``ALARM_HYST`` (sections 6.2
+and 8) and changes nothing else. Release 1.0 remains as defined here with
+``ALARM_HYST`` left out: its offset 0x110 is unmapped, and its alarm is the
+one given by ``ALARM_HYST`` = 0.
+
 2. Clocks and Resets
 ====================
 
@@ -716,6 +721,12 @@ register clears that counter.
      - RO
      - 0
      - 0 state of ``ot_alarm``
+   * - 0x110
+     - ``ALARM_HYST``
+     - RW
+     - 0
+     - 3:0 alarm hysteresis in temperature codes (release 1.1; unmapped in
+       release 1.0)
 
 6.3 Queue Commands
 ------------------
@@ -792,8 +803,8 @@ a payload beat or a completion can first be accepted at edge 263.
 -----------------
 
 A control reset (``ctl_rst_n``) alone returns the control-domain registers
-(``SNS_CTRL``, ``ALARM_THRESH``, the held sensor sample) to their reset
-values and clears ``ot_alarm``. From its assertion the ``s_axil`` ready and
+(``SNS_CTRL``, ``ALARM_THRESH``, ``ALARM_HYST`` in release 1.1, the held
+sensor sample) to their reset values and clears ``ot_alarm``. From its assertion the ``s_axil`` ready and
 valid outputs are low. It is asserted only with the control fabric's reset
 or while the fabric is idle. Traffic, the core-domain registers and the
 queue contexts are unaffected. The sensor is sent the reset values of enable
@@ -820,9 +831,23 @@ sensor; enable and trim reach its pins within 8 ``sns_clk`` cycles.
 Every sample reaches the control domain, whether or not software has read
 the previous one. ``SNS_DATA`` holds the most recent sample, and its valid
 bit is set when a sample arrives and cleared by a read that returns it set.
-``ot_alarm`` is evaluated on every sample: it is set by a sample with a
-temperature at or above ``ALARM_THRESH`` and cleared by a sample below it,
-so the alarm follows the temperature without any software access. A write
-to ``ALARM_THRESH`` takes effect at the next sample. A sensor reset alone
-leaves ``ot_alarm`` unchanged until the next sample. The sensor's pins and
-timing are given in the plan.
+``ot_alarm`` is evaluated on every sample, so the alarm follows the
+temperature without any software access. While ``ot_alarm`` is low, a sample
+with a temperature at or above ``ALARM_THRESH`` sets it. While it is high, a
+sample clears it only if the temperature plus ``ALARM_HYST`` is below
+``ALARM_THRESH``. The sum is formed in 11 bits and never wraps, so with
+``ALARM_HYST`` at or above ``ALARM_THRESH`` no sample clears a raised alarm
+until a register write lets one. With ``ALARM_HYST`` at 0 a sample below the
+threshold clears the alarm, which is the whole of release 1.0's rule. A
+sensor reset alone leaves ``ot_alarm`` unchanged until the next sample. The
+sensor's pins and timing are given in the plan.
+
+The alarm takes each sample one ``ctl_clk`` edge after the edge that loads
+it into ``SNS_DATA`` (the loading edge). That later edge is the first at
+which a read response, ``s_axil_rvalid`` rising, can return the new sample.
+The compare uses ``ALARM_THRESH`` and ``ALARM_HYST`` as they stand after the
+loading edge. A register write takes effect at the edge that raises its
+``s_axil_bvalid``. A write whose ``s_axil_bvalid`` rises at the loading edge
+or earlier therefore applies to that sample, and one whose ``s_axil_bvalid``
+rises at the edge where ``ot_alarm`` takes the sample, or later, applies from
+the next sample on. Release 1.0 follows the same timing for ``ALARM_THRESH``.
