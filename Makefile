@@ -461,3 +461,9 @@ mutant-proofs-bad:
 		| tee $(PROOF_DIR)/bad/order_link_trace.txt
 	grep -q 'DONE (FAIL' $(PROOF_DIR)/bad/order_link_trace/sby.log
 	@echo "mutant-proofs-bad: both bad inputs failed as they must"
+
+# ----------------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------------
+
+include flow/hysteresis.mk

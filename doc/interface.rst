@@ -804,8 +804,8 @@ a payload beat or a completion can first be accepted at edge 263.
 
 A control reset (``ctl_rst_n``) alone returns the control-domain registers
 (``SNS_CTRL``, ``ALARM_THRESH``, ``ALARM_HYST`` in release 1.1, the held
-sensor sample) to their reset values and clears ``ot_alarm``. From its assertion the ``s_axil`` ready and
-valid outputs are low. It is asserted only with the control fabric's reset
+sensor sample) to their reset values and clears ``ot_alarm``. From its
+assertion the ``s_axil`` ready and valid outputs are low. It is asserted only with the control fabric's reset
 or while the fabric is idle. Traffic, the core-domain registers and the
 queue contexts are unaffected. The sensor is sent the reset values of enable
 and trim.
