@@ -235,7 +235,17 @@ $(REPORTS)/8_final.png: $(BUILD_DIR)/8_final.def scripts/layout_picture.py
 SIGNOFF_OUT ?= build/signoff/cqw
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD_DIR)/8_final.gds $(BUILD_DIR)/8_final.v
+# Release 1.0 and then release 1.1 (flow/hysteresis.mk), each with its own
+# checks, whatever the other's verdict.
+.PHONY: signoff-release
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-hysteresis || status=1; \
+	exit $$status
+
+signoff-release: $(BUILD_DIR)/8_final.gds $(BUILD_DIR)/8_final.v
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS); \
 	verdict=$$?; \
 	$(MAKE) own-checks; \
@@ -260,7 +270,8 @@ VIEW_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
 
 .PHONY: views-compare
 
-views: $(VIEWS_DIR)/README.txt
+# Release 1.0's views here, release 1.1's in flow/hysteresis.mk
+views: $(VIEWS_DIR)/README.txt eco-views eco-views-same
 
 $(VIEWS_DIR)/$(TOP).gds: $(BUILD_DIR)/8_final.gds
 	@mkdir -p $(@D)
@@ -305,6 +316,7 @@ $(VIEWS_DIR)/README.txt: $(VIEW_FILES) scripts/views_readme.py
 
 # The slow model's port arcs against flat timing of the routed block at SS,
 # with the model's own constraints and the slow parasitics
+views-compare: eco-views-compare
 views-compare: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_slow.spef flow/views.tcl scripts/compare_liberty.py
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call run_layout,flow/views.tcl,$(BUILD_DIR)/8_final.odb,$(LOGS)/views_compare.log,VIEW_STEP=compare COMPARE_PORTS=$(COMPARE_PORTS))

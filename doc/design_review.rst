@@ -12,7 +12,9 @@ the clock and power plans, and the hazards of the design itself. Only faults
 that could be shown with a failing case were kept. Findings R1 to R16 came
 from the first pass over the specification. Findings C1 to C6 came from a
 later pass over the specification together with the Cupid-CQW Interface
-Definition.
+Definition. Findings E1 to E5 came from working the release 1.1 alarm
+hysteresis through the released design before its ECO (Specification,
+section 11).
 
 Each fix now stands in the Cupid-CQW Specification or the Cupid-CQW
 Interface Definition, shortened to Specification and Interface Definition in
@@ -276,3 +278,63 @@ fix and the test or run that covers it.
      - bench run control: a queue that carried 100 messages, disabled and set
        up again, reads depth 0.
      - closed: control run passes
+   * - E1
+     - A ``ALARM_HYST`` write whose response rises at the edge that loads a
+       sample into ``SNS_DATA``. The compare acts one edge later, so the
+       write applies to that sample. A model or bench that compares that
+       sample with the old value fails against RTL that keeps release
+       1.0's pipeline.
+     - moderate
+     - The Interface Definition states which write applies to a sample in
+       terms of ``s_axil_bvalid`` and the loading edge (section 8), and the
+       bench's model applies a write from the loading edge at which or
+       after which its response rose.
+     - bench run sensor with ``+hysteresis``: ``ALARM_HYST`` and
+       ``ALARM_THRESH`` writes answered one edge before, at and one edge
+       after the loading edge.
+     - see section 3
+   * - E2
+     - THRESH 10 and HYST 15 with the alarm raised. A clear written as
+       temperature < THRESH - HYST wraps to a large bound and clears the
+       alarm at the next sample, as does a 10-bit sum at temperature 1023.
+     - serious
+     - The RTL compares temperature + HYST < THRESH with an 11-bit sum
+       (Interface Definition, section 8).
+     - bench run sensor with ``+hysteresis``: the edge cases of THRESH -
+       HYST, HYST equal to THRESH, HYST 15 with THRESH 10, and THRESH 1020
+       with HYST 15 at temperature 1023.
+     - see section 3
+   * - E3
+     - All four new flip-flops on one chain make it 2,323 long against
+       2,319 and 2,320 on the others, which breaks the balance within one
+       flip-flop that the floorplan and scan check enforces.
+     - moderate
+     - One new flip-flop on each of chains 2, 3, 4 and 6, between two
+       ``ctl_clk`` neighbours, so no lockup latch is added (Specification,
+       section 11.3).
+     - ``make eco-check-scan`` on the ECO's DEF; own check scan_flush on
+       the ECO netlist.
+     - see section 3
+   * - E4
+     - A leaf that gains clock pins delays every sink that it already
+       drives, among them ``ctl_clk`` registers that pass data to ``clk``
+       (``creq_valid``) and sample registers of the sensor crossing, with
+       release 1.0's hold slack at 8.3 ps at FF.
+     - moderate
+     - No leaf takes more than two new sinks; the arrival at every sink of
+       each loaded leaf is reported before and after, and hold repair acts
+       on any path that misses its margin (Specification, section 11.3).
+     - run r18: arrivals at the 23 released sinks of the three loaded
+       leaves; sign-off slack on ``cqw-hysteresis``.
+     - see section 3
+   * - E5
+     - The ECO's own ``record`` check has no rows until they are recorded,
+       so its first whole run fails. A ``cells_moved`` goal of 0 fails
+       wherever ``except`` lists a moved cell.
+     - minor
+     - The first whole ECO run was made with ``--record`` and its rows
+       committed before the clean-checkout run. ``except`` lists only the
+       17 removed gates, none moved, and ``cells_moved`` stays bounded at 0.
+     - sign-off record and goals of ``cqw-hysteresis``.
+     - see section 3
+

@@ -15,6 +15,14 @@ power the block. The behaviour at the ports is defined in the Cupid-CQW
 Interface Definition and the design in the Cupid-CQW Specification. Figures
 are those of the release layout, run r16, unless a run is named.
 
+Release 1.1 adds the alarm hysteresis register ``ALARM_HYST`` (Interface
+Definition, sections 6.2 and 8) as an ECO on release 1.0's routed layout
+(Specification, section 11). Its outline, pins, pin order, abstract,
+supplies and clocks are those of release 1.0, and what this document gives
+holds for both releases except where a section names release 1.1: the scan
+chains of section 5 and the views of section 8. Release 1.0 itself is
+unchanged.
+
 1.1 Outline and Orientation
 ---------------------------
 
@@ -331,82 +339,96 @@ to another, a DLLx1 lockup latch clocked by the launching domain's clock is
 placed at the crossing. Clock gates take ``scan_en`` as their test enable, so
 gated registers shift like the others.
 
-The following table gives each chain as counted in the final netlist of run
-r16 by the own check scan_flush, which agrees with the stitching lines of
-the flow's log. Polarity is
-that of ``scan_out`` against the bit shifted in at ``scan_in``.
+The following table gives each chain as counted in the final netlists of
+release 1.0 (run r16) and release 1.1 (run r18) by the own check
+scan_flush, which agrees with the stitching lines of the flow's log and, in
+release 1.1, with the ECO's plan. Release 1.1 puts one flip-flop more on
+chains 2, 3, 4 and 6, each of which inverts, so those chains change
+polarity. Polarity is that of ``scan_out`` against the bit shifted in at
+``scan_in``.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
-     - Input
-     - Output
-     - Flip-flops
+     - Ports
+     - Flip-flops, 1.0
+     - Flip-flops, 1.1
      - Lockup latches
-     - Polarity
+     - Polarity, 1.0
+     - Polarity, 1.1
    * - 0
-     - ``scan_in[0]``
-     - ``scan_out[0]``
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 2,320
      - 2,320
      - 0
      - non-inverting
+     - non-inverting
    * - 1
-     - ``scan_in[1]``
-     - ``scan_out[1]``
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 2,320
      - 2,320
      - 1
      - non-inverting
+     - non-inverting
    * - 2
-     - ``scan_in[2]``
-     - ``scan_out[2]``
+     - ``scan_in[2]``, ``scan_out[2]``
      - 2,319
+     - 2,320
      - 2
      - inverting
+     - non-inverting
    * - 3
-     - ``scan_in[3]``
-     - ``scan_out[3]``
+     - ``scan_in[3]``, ``scan_out[3]``
      - 2,319
+     - 2,320
      - 2
      - inverting
+     - non-inverting
    * - 4
-     - ``scan_in[4]``
-     - ``scan_out[4]``
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 2,319
+     - 2,320
+     - 1
+     - inverting
+     - non-inverting
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 2,319
      - 2,319
      - 1
      - inverting
-   * - 5
-     - ``scan_in[5]``
-     - ``scan_out[5]``
-     - 2,319
-     - 1
      - inverting
    * - 6
-     - ``scan_in[6]``
-     - ``scan_out[6]``
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 2,319
+     - 2,320
+     - 1
+     - inverting
+     - non-inverting
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 2,319
      - 2,319
      - 1
      - inverting
-   * - 7
-     - ``scan_in[7]``
-     - ``scan_out[7]``
-     - 2,319
-     - 1
      - inverting
    * - Total
      -
-     -
      - 18,554
+     - 18,558
      - 9
+     -
      -
 
 To shift, the tester sets ``test_mode`` and ``scan_en`` to 1, holds the
 three resets released and clocks the three clock ports at the shift
 frequency of 100 MHz (section 2.2). A full load of the longest chain takes
-2,320 cycles, or 23.2 us. In functional operation ``test_mode`` and
-``scan_en`` must be 0. Each ``scan_out`` passes an AND gate with
-``scan_en`` and a port buffer, so it is 0 in functional operation, also
-after any reset (own check reset_xcheck on the final netlist of run r16).
+2,320 cycles, or 23.2 us, in both releases. In functional operation
+``test_mode`` and ``scan_en`` must be 0. Each ``scan_out`` passes an AND
+gate with ``scan_en`` and a port buffer, so it is 0 in functional
+operation, also after any reset (own check reset_xcheck on the final
+netlists of runs r16 and r18).
 
 6. Power
 ========
@@ -615,6 +637,14 @@ its pins meet the router's tracks, and the block places it there.
 The views of release 1.0 were built by run r16 from a clean checkout of
 commit e907325, and the slow model agrees with flat timing at SS within
 1.05 ps over 72 sampled ports (``make views-compare``).
+
+``make views`` builds release 1.1's views too, by the same scripts from the
+ECO layout, into ``build/cqw-hysteresis/views``. Its LEF equals release
+1.0's byte for byte, and the final DEF of release 1.1 gives exactly the pin
+order tables of section 4.4 (``make eco-views-same``). Its slow model agrees
+with flat timing of the ECO layout at SS within 1.05 ps over the same 72
+ports (``make eco-views-compare``, run r18). The netlist, GDS, parasitics
+and timing models differ from release 1.0's by the ECO's cells.
 
 The SRAM macros have typical views only, so every corner's model carries
 their typical timing.

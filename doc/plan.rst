@@ -122,7 +122,8 @@ or a failing test, named in its commit.
 
 ``clk`` (1.25 ns) clocks every traffic unit, every memory and the core-domain
 registers (offsets 0x010 to 0x0FF). ``ctl_clk`` (2.5 ns) clocks the AXI4-Lite
-slave, ``SNS_CTRL``, ``ALARM_THRESH``, the held sensor sample and the alarm.
+slave, ``SNS_CTRL``, ``ALARM_THRESH``, ``ALARM_HYST`` (release 1.1), the
+held sensor sample and the alarm.
 ``sns_clk`` (10 ns) clocks only the registers beside the sensor. Setup
 uncertainty is 3% of each period (37.5, 75 and 300 ps) and hold uncertainty
 is 8 ps.
@@ -1463,3 +1464,114 @@ Until one full run gives SIGNOFF PASS and the scripts of section 9.3 pass,
 signoff/pending lists each check that fails, with its figure and cause.
 Misses of the project's own scripts use the keys of section 9.3. A row is
 removed as soon as nothing under it fails.
+
+11. Release 1.1
+===============
+
+11.1 Change
+-----------
+
+Release 1.1 adds the alarm hysteresis register ``ALARM_HYST`` at 0x110 and
+the alarm rule that uses it (Cupid-CQW Interface Definition, sections 6.2
+and 8). Nothing else changes: ports, clocks, resets and every other register
+are release 1.0's. Release 1.0 stays as this specification gives it, and its
+RTL, testbench and flow are unchanged, so ``make`` still rebuilds its layout.
+
+The change is taken as an ECO on release 1.0's routed database. The RTL and
+testbench changes are patches in ``eco/hysteresis/``, which make applies to
+a copy of the sources in the build folder (``make eco-src``). The patched
+control unit holds four more flip-flops, a decoder bit for 0x110, four
+read-data bits and the compare, in which the temperature plus the
+hysteresis is formed in 11 bits so that it cannot wrap.
+
+11.2 ECO Flow
+-------------
+
+The ECO starts from release 1.0's final database (``8_final``), which is the
+one that sign-off judged, with its fill and its closure repairs, so that
+every cell that the patch leaves alone is exactly as signed off. The stages
+of the following table run under make, each on the result of the one before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Target
+     - Work
+   * - Synthesis
+     - ``eco-synth``
+     - the release's synthesis script on the patched RTL
+   * - Patch
+     - ``eco-patch``
+     - the cells to add and the connections to change, derived from that
+       netlist; the released gates that then drive nothing are removed
+   * - Plan
+     - ``eco-patch``
+     - the clock leaf and the chain position of each new flip-flop
+   * - Layout
+     - ``eco``
+     - patch, placement of the new cells, clock and scan connections,
+       incremental route, repair, fill, final database, DEF and netlist
+   * - GDS and views
+     - ``eco-gds``, ``eco-views``
+     - as for release 1.0
+
+The patch is found by simulating the released netlist and the new one with
+the same random words on their shared sources (ports, register and macro
+outputs by name). A register, macro input or output whose function differs,
+or that reads a new register, is a root. Its cone in the new netlist is
+copied up to the nets that the released netlist already carries, or carries
+inverted, and a net that reads a new register or is almost constant under
+the random words is always copied. Sign-off's equivalence check then proves
+the ECO netlist against the patched RTL's netlist.
+
+The new cells are placed in free sites beside the control unit's registers
+that they connect to, each starting at the mean of its neighbours' places,
+with every released cell locked, so that only new cells move. Fill is taken
+out for the edit and put back wherever no new cell stands on it.
+
+11.3 Clocks and Scan
+--------------------
+
+Synthesis clocks the new flip-flops from ``ctl_clk`` without a gate, so
+each joins the nearest ungated ``ctl_clk`` leaf of the released tree, with
+no new tree level and at most two new sinks on a leaf. The arrival at every
+sink of such a leaf is reported before and after the ECO, and setup and
+hold repair may act on every path that starts or ends at those sinks. Hold
+repair runs only where a path misses the margin, because the router's
+repair also pads every endpoint that meets hold narrowly.
+
+Each new flip-flop goes into a different one of the six shorter chains
+(2 to 7, 2,319 flip-flops each in release 1.0), between two ``ctl_clk``
+flip-flops that are neighbours on that chain, so that no lockup latch is
+added and the chains stay balanced to within one flip-flop. No chain ends or
+turns at a synchronizer's first stage. Each scan flip-flop inverts, so the
+polarity of the four chains changes (Cupid-CQW Chip Integration, section 5).
+
+11.4 Targets
+------------
+
+Release 1.1 is signed off at release 1.0's limits, with its own
+configuration (``signoff/cqw-hysteresis.toml``). Its ``[frozen]`` table
+starts from release 1.0's final DEF and keeps the ports, pin shapes, pin
+order, outline and the placement of every released cell. The clock tree
+gains four sinks and the logic changes by design, so neither is frozen. Its
+own goals are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Reason
+   * - ``cells_moved``
+     - 0
+     - no released cell may move; the 17 gates that the patch removes are
+       listed under ``except``
+   * - ``cells_added``
+     - at most 114
+     - twice the 57 cells of the plan
+   * - ``nets_rerouted``
+     - at most 340
+     - twice the 170 nets of the plan
+

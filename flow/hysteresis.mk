@@ -203,3 +203,25 @@ eco-views-same: $(ECO_VIEWS)/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef $(ECO_DIR)/9_eco
 	@echo "eco-views-same: the abstract of release 1.1 equals release 1.0's"
 	$(PIN_ORDER) --check --def $(ECO_DIR)/9_eco.def --output doc/pin_order.rst
 	@echo "eco-views-same: the pin order of release 1.1 equals the integration notes' tables"
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.1
+# ----------------------------------------------------------------------------
+
+ECO_SIGNOFF_OUT = build/signoff/cqw-$(ECO_NAME)
+ECO_OWN_DIR     = build/own-$(ECO_NAME)
+
+.PHONY: signoff-hysteresis eco-own-checks
+
+signoff-hysteresis: eco-src $(ECO_DIR)/9_eco.gds $(ECO_DIR)/9_eco.v
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS); \
+	verdict=$$?; \
+	$(MAKE) --no-print-directory eco-own-checks; \
+	checks=$$?; \
+	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
+
+# The project's own checks on the ECO layout. Utilization is the
+# specification's figure at placement, which the ECO leaves as released.
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks FINAL_DEF=$(ECO_DIR)/9_eco.def STITCHED_NETLIST=$(ECO_DIR)/9_eco.v \
+		SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) OWN_DIR=$(ECO_OWN_DIR)

@@ -163,12 +163,21 @@ start  = "$released/8_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 is a functional ECO on the routed database of release 1.0"
 
+# The released gates of the old alarm, read-data and hysteresis cones that
+# drive nothing once the patched cones are in, swept by the patch. None of
+# the kept cells moves.
+except = ["_096289_", "_096297_", "_096300_", "_096301_", "_096302_",
+          "_097584_", "_109703_", "_116635_", "_116636_", "_116637_",
+          "_116638_", "_117902_", "_117903_", "_117904_", "_117905_",
+          "_126332_", "_126333_"]
+
 # ----------------------------------------------------------------------------
 # Targets of the ECO
 # ----------------------------------------------------------------------------
 
-# The plan adds 57 cells (four scan flip-flops and 53 gates) and routes 170
-# nets; every released cell stays where it was.
+# The plan adds 57 cells (four scan flip-flops and 53 gates), removes the 17
+# gates listed under except, moves none, and routes 170 nets. Those listed
+# cells are removed, not moved, so no cell may move.
 [[goal]]
 figure = "cells_moved"
 max    = 0
