@@ -235,14 +235,15 @@ $(REPORTS)/8_final.png: $(BUILD_DIR)/8_final.def scripts/layout_picture.py
 SIGNOFF_OUT ?= build/signoff/cqw
 SIGNOFF_ARGS ?=
 
-# Release 1.0 and then release 1.1 (flow/hysteresis.mk), each with its own
-# checks, whatever the other's verdict.
+# Both releases are built, release 1.1's ECO on release 1.0's layout, and
+# each is signed off with its own checks whatever the other's verdict.
+# Release 1.1 goes first, since release 1.0 is already signed off.
 .PHONY: signoff-release
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
 	$(MAKE) --no-print-directory signoff-hysteresis || status=1; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
 	exit $$status
 
 signoff-release: $(BUILD_DIR)/8_final.gds $(BUILD_DIR)/8_final.v

@@ -1522,8 +1522,11 @@ outputs by name). A register, macro input or output whose function differs,
 or that reads a new register, is a root. Its cone in the new netlist is
 copied up to the nets that the released netlist already carries, or carries
 inverted, and a net that reads a new register or is almost constant under
-the random words is always copied. Sign-off's equivalence check then proves
-the ECO netlist against the patched RTL's netlist.
+the random words is always copied. Equal words are only a hint: each reuse
+is proved by a SAT miter of the two cones over their shared sources, and a
+refuted pair is dropped and the cone built again until every reuse is
+proved. Sign-off's equivalence check then proves the ECO netlist against the
+patched RTL's netlist.
 
 The new cells are placed in free sites beside the control unit's registers
 that they connect to, each starting at the mean of its neighbours' places,
@@ -1569,9 +1572,9 @@ own goals are given in the following table.
      - no released cell may move; the 17 gates that the patch removes are
        listed under ``except``
    * - ``cells_added``
-     - at most 114
-     - twice the 57 cells of the plan
+     - at most 118
+     - twice the 59 cells of the plan
    * - ``nets_rerouted``
-     - at most 340
-     - twice the 170 nets of the plan
+     - at most 344
+     - twice the 172 nets of the plan
 

@@ -85,7 +85,7 @@ $(ECO_DIR)/eco/patch.tcl: $(ECO_DIR)/stamps/patch
 	python3 scripts/eco_patch.py --released $(ECO_START).v --new $(ECO_DIR)/1_synth.v --def $(ECO_START).def \
 		--liberty $(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS) --hold $(ECO_HOLD) --scan-flop $(SCAN_CELL) \
 		--inverter $(ECO_INVERTER) --prefix $(ECO_PREFIX) --anchor '$(ECO_ANCHOR)' \
-		--tcl $@ --summary $(ECO_DIR)/eco/patch.json
+		--tcl $@ --summary $(ECO_DIR)/eco/patch.json --proof-dir $(ECO_DIR)/eco/proof
 
 $(ECO_DIR)/stamps/plan: $(ECO_DIR)/eco/patch.tcl $(ECO_START).def scripts/eco_plan.py scripts/check_floorplan.py FORCE
 	$(call update_stamp,$(ECO_ANCHOR) $(ECO_CLOCK) $(ECO_CHAINS) $(ECO_LEAF_SINKS) $(SCAN_CELL) $(LOCKUP_CELL) \
@@ -122,10 +122,17 @@ $(ECO_DIR)/9_eco.gds: $(ECO_DIR)/stamps/gds
 		--layer-map $(GDS_LAYER_MAP) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 		--output $@ > $(ECO_DIR)/logs/9_eco_gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/9_eco_gds.log; exit 1; }
 
-eco-picture: $(ECO_DIR)/reports/9_eco.png
+# The whole die and the control unit's region, the ECO's cells in black
+ECO_HIGHLIGHT  = $(ECO_PREFIX) u_control.alarm_hyst
+ECO_WINDOW     = 40 20 280 95
+
+eco-picture: $(ECO_DIR)/reports/9_eco.png $(ECO_DIR)/reports/9_eco_region.png
 
 $(ECO_DIR)/reports/9_eco.png: $(ECO_DIR)/9_eco.def scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $< $@
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ --highlight $(ECO_HIGHLIGHT)
+
+$(ECO_DIR)/reports/9_eco_region.png: $(ECO_DIR)/9_eco.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ --window $(ECO_WINDOW) --width 1200 --highlight $(ECO_HIGHLIGHT)
 
 # ----------------------------------------------------------------------------
 # Checks of the ECO layout

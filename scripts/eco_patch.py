@@ -23,8 +23,10 @@ import argparse
 import gzip
 import json
 import math
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -99,10 +101,10 @@ def read_liberty(paths):
     return cells
 
 
-def compile_function(text, inputs):
-    """Liberty function to a Python function of the input words. Operators
-    from the tightest: postfix ' and prefix !, then ^, then * & or a space,
-    then + |."""
+def function_expression(text, inputs, verilog=False):
+    """Liberty function as a Python expression over the input words, or as a
+    Verilog one over the pin names. Operators from the tightest: postfix '
+    and prefix !, then ^, then * & or a space, then + |."""
     tokens = re.findall(r"[A-Za-z_]\w*|[01]|[()!'^*&+|]", text)
     position = [0]
 
@@ -116,25 +118,25 @@ def compile_function(text, inputs):
     def primary():
         token = take()
         if token == "!":
-            return "(mask ^ %s)" % primary()
+            return ("(~%s)" if verilog else "(mask ^ %s)") % primary()
         if token == "(":
             inner = disjunction()
             if take() != ")":
                 raise SystemExit("eco_patch: unbalanced function %r" % text)
             result = "(%s)" % inner
         elif token == "0":
-            result = "0"
+            result = "1'b0" if verilog else "0"
         elif token == "1":
-            result = "mask"
+            result = "1'b1" if verilog else "mask"
         elif re.match(r"[A-Za-z_]", token):
             if token not in inputs:
                 raise SystemExit("eco_patch: function %r names %s, not an input" % (text, token))
-            result = "v[%r]" % token
+            result = "{%s}" % token if verilog else "v[%r]" % token
         else:
             raise SystemExit("eco_patch: unparsed function %r" % text)
         while peek() == "'":
             take()
-            result = "(mask ^ %s)" % result
+            result = ("(~%s)" if verilog else "(mask ^ %s)") % result
         return result
 
     def exclusive():
@@ -162,7 +164,11 @@ def compile_function(text, inputs):
     expression = disjunction()
     if peek() is not None:
         raise SystemExit("eco_patch: unparsed function %r" % text)
-    return eval("lambda v, mask: %s" % expression, {})
+    return expression
+
+
+def compile_function(text, inputs):
+    return eval("lambda v, mask: %s" % function_expression(text, inputs), {})
 
 
 # ----------------------------------------------------------------------------
@@ -271,8 +277,10 @@ def simulate(netlist, cells, source_words, mask, held):
     drivers = {}
     functions = {}
     words = {}
+    sources = {}
     for port in netlist.inputs:
         words[port] = held[port] if port in held else source_words(port)
+        sources[port] = ("1'b1" if held[port] else "1'b0") if port in held else port
     for name, (master, connections) in netlist.instances.items():
         cell = cells.get(master)
         if cell is None:
@@ -285,6 +293,7 @@ def simulate(netlist, cells, source_words, mask, held):
                 continue
             if cell.sequential or cell.outputs.get(pin) is None:
                 words[net] = source_words("%s/%s" % (name, pin))
+                sources[net] = "%s/%s" % (name, pin)
             else:
                 drivers[net] = (name, pin)
         if not cell.sequential:
@@ -334,7 +343,97 @@ def simulate(netlist, cells, source_words, mask, held):
             words[current] = functions[(master, driver[1])](values, mask)
         return words[net]
 
-    return value_of, drivers
+    return value_of, drivers, sources
+
+
+# ----------------------------------------------------------------------------
+# Proof of reuses
+# ----------------------------------------------------------------------------
+
+def prove_reuses(reuses, patched, released, cells, new_drivers, old_drivers, new_sources, old_sources,
+                 folder, round_number):
+    """Pairs of a new net and its released match that a miter refutes. Register and macro
+    outputs and ports are free inputs, so a proof holds in every state."""
+    if not reuses:
+        return set()
+    os.makedirs(folder, exist_ok=True)
+    inputs = {}
+    assigns = []
+
+    def writer(netlist, drivers, sources, prefix):
+        names = {}
+
+        def name_of(net):
+            if net is None or net == "1'b0":
+                return "1'b0"
+            if net == "1'b1":
+                return "1'b1"
+            if net in sources:
+                key = sources[net]
+                if key in ("1'b0", "1'b1"):
+                    return key
+                return inputs.setdefault(key, "s%d" % len(inputs))
+            if net not in names:
+                names[net] = "%s%d" % (prefix, len(names))
+            return names[net]
+
+        emitted = set()
+
+        def emit(top):
+            stack = [top]
+            while stack:
+                net = stack.pop()
+                if net in emitted or net in sources or net in (None, "1'b0", "1'b1"):
+                    continue
+                emitted.add(net)
+                driver = drivers.get(net)
+                if driver is None:
+                    assigns.append("assign %s = 1'b0;" % name_of(net))
+                    continue
+                if driver[0] == "=":
+                    assigns.append("assign %s = %s;" % (name_of(net), name_of(driver[1])))
+                    stack.append(driver[1])
+                    continue
+                master, connections = netlist.instances[driver[0]]
+                cell = cells[master]
+                expression = function_expression(cell.outputs[driver[1]], cell.inputs, verilog=True)
+                for pin in cell.inputs:
+                    expression = expression.replace("{%s}" % pin, name_of(connections.get(pin)))
+                    stack.append(connections.get(pin))
+                assigns.append("assign %s = %s;" % (name_of(net), expression))
+            return name_of(top)
+
+        return emit
+
+    new_cone = writer(patched, new_drivers, new_sources, "n")
+    old_cone = writer(released, old_drivers, old_sources, "r")
+    outputs = []
+    for index, (new_net, old_net, inverted) in enumerate(reuses):
+        left = new_cone(new_net)
+        right = old_cone(old_net)
+        outputs.append("assign d%d = %s ^ %s%s;" % (index, left, right, " ^ 1'b1" if inverted else ""))
+    wires = sorted({line.split()[1] for line in assigns})
+    path = os.path.join(folder, "miter_%d.v" % round_number)
+    with open(path, "w") as out:
+        ports = ["input " + name for name in inputs.values()] + ["output d%d" % index for index in range(len(reuses))]
+        out.write("module miter (\n    %s\n);\n" % ",\n    ".join(ports))
+        for name in wires:
+            out.write("wire %s;\n" % name)
+        out.write("\n".join(assigns + outputs) + "\nendmodule\n")
+    script = os.path.join(folder, "miter_%d.ys" % round_number)
+    with open(script, "w") as out:
+        out.write("read_verilog %s\nhierarchy -top miter\nproc\n" % path)
+        for index in range(len(reuses)):
+            out.write("sat -prove d%d 0\n" % index)
+    log = os.path.join(folder, "miter_%d.log" % round_number)
+    with open(log, "w") as out:
+        status = subprocess.run(["yosys", "-q", "-l", log + ".full", script], stdout=out, stderr=subprocess.STDOUT)
+    text = open(log + ".full").read()
+    verdicts = re.findall(r"SAT proof finished - (no model found: SUCCESS|model found: FAIL)", text)
+    if status.returncode != 0 or len(verdicts) != len(reuses):
+        raise SystemExit("eco_patch: the miter proof of round %d did not finish (%d of %d verdicts), see %s"
+                         % (round_number, len(verdicts), len(reuses), log + ".full"))
+    return {reuses[index][:2] for index, verdict in enumerate(verdicts) if "FAIL" in verdict}
 
 
 # ----------------------------------------------------------------------------
@@ -386,6 +485,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--proof-dir", required=True, help="folder for the miters of the reuses")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -406,8 +506,8 @@ def main():
             source_cache[key] = generator.getrandbits(arguments.words)
         return source_cache[key]
 
-    old_value, old_drivers = simulate(released, cells, source_words, mask, held)
-    new_value, new_drivers = simulate(patched, cells, source_words, mask, held)
+    old_value, old_drivers, old_sources = simulate(released, cells, source_words, mask, held)
+    new_value, new_drivers, new_sources = simulate(patched, cells, source_words, mask, held)
 
     # Loads of the released netlist
     old_loads = defaultdict(list)
@@ -526,33 +626,6 @@ def main():
     # Cones
     # ------------------------------------------------------------------------
 
-    created_cells = []
-    created_nets = []
-    connections_out = []
-    resolved = {}
-    gates = {}
-    register_nets = {}
-    counter = [0]
-
-    def new_net():
-        counter[0] += 1
-        name = "%s_net_%d" % (arguments.prefix, counter[0])
-        created_nets.append(name)
-        return name
-
-    def new_cell(master):
-        counter[0] += 1
-        name = "%s_cell_%d" % (arguments.prefix, counter[0])
-        created_cells.append((name, master))
-        return name
-
-    for register in new_registers:
-        master, connections = patched.instances[register]
-        output = register_nets.setdefault(register, new_net())
-        for pin, net in connections.items():
-            if pin in cells[master].outputs:
-                resolved[net] = output
-
     # A net that is almost always 0 or 1 under random words may differ from
     # its match only in the rare case, so it is built rather than reused.
     least = arguments.words // 64
@@ -561,56 +634,109 @@ def main():
         ones = bin(word).count("1")
         return least <= ones <= arguments.words - least
 
-    def resolve(net, target):
-        if net in ("1'b0", "1'b1"):
-            raise SystemExit("eco_patch: a constant reaches the patch; synthesis must tie it with a cell")
-        if net in resolved:
-            return resolved[net]
-        word = new_value(net)
-        if net in dependent or not decisive(word):
-            pass
-        elif word in by_word:
-            choice = nearest(by_word[word], target)
-            resolved[net] = choice
-            return choice
-        elif (word ^ mask) in by_word:
-            source = nearest(by_word[word ^ mask], target)
-            inverter = new_cell(arguments.inverter)
-            output = new_net()
-            connections_out.append((inverter, "A", source))
-            connections_out.append((inverter, "Y", output))
-            resolved[net] = output
-            return output
-        driver = new_drivers.get(net)
-        if driver is None:
-            raise SystemExit("eco_patch: %s has no driver and no released equal" % net)
-        if driver[0] == "=":
-            result = resolve(driver[1], target)
-            resolved[net] = result
-            return result
-        if driver[0] in gates:
-            gate, outputs = gates[driver[0]]
-        else:
-            master, connections = patched.instances[driver[0]]
-            cell = cells[master]
-            gate = new_cell(master)
-            outputs = {}
-            gates[driver[0]] = (gate, outputs)
-            for pin in cell.inputs:
-                item = connections.get(pin)
-                if item is None:
-                    continue
-                connections_out.append((gate, pin, resolve(item, target)))
-        output = new_net()
-        resolved[net] = output
-        outputs[driver[1]] = output
-        connections_out.append((gate, driver[1], output))
-        return output
+    def build(banned):
+        created_cells = []
+        created_nets = []
+        connections_out = []
+        resolved = {}
+        reuses = []
+        gates = {}
+        register_nets = {}
+        counter = [0]
 
-    reconnect = []
-    for register, pin, net in roots:
-        target = places.get(register, anchor)
-        reconnect.append((register, pin, resolve(net, target)))
+        def new_net():
+            counter[0] += 1
+            name = "%s_net_%d" % (arguments.prefix, counter[0])
+            created_nets.append(name)
+            return name
+
+        def new_cell(master):
+            counter[0] += 1
+            name = "%s_cell_%d" % (arguments.prefix, counter[0])
+            created_cells.append((name, master))
+            return name
+
+        for register in new_registers:
+            master, connections = patched.instances[register]
+            output = register_nets.setdefault(register, new_net())
+            for pin, net in connections.items():
+                if pin in cells[master].outputs:
+                    resolved[net] = output
+
+        def resolve(net, target):
+            if net in ("1'b0", "1'b1"):
+                raise SystemExit("eco_patch: a constant reaches the patch; synthesis must tie it with a cell")
+            if net in resolved:
+                return resolved[net]
+            word = new_value(net)
+            if net in new_sources and new_sources[net] in released_source_nets:
+                choice = released_source_nets[new_sources[net]]
+                resolved[net] = choice
+                return choice
+            same = [candidate for candidate in by_word.get(word, []) if (net, candidate) not in banned]
+            inverse = [candidate for candidate in by_word.get(word ^ mask, []) if (net, candidate) not in banned]
+            if net in dependent or not decisive(word):
+                pass
+            elif same:
+                choice = nearest(same, target)
+                resolved[net] = choice
+                reuses.append((net, choice, False))
+                return choice
+            elif inverse:
+                source = nearest(inverse, target)
+                reuses.append((net, source, True))
+                inverter = new_cell(arguments.inverter)
+                output = new_net()
+                connections_out.append((inverter, "A", source))
+                connections_out.append((inverter, "Y", output))
+                resolved[net] = output
+                return output
+            driver = new_drivers.get(net)
+            if driver is None:
+                raise SystemExit("eco_patch: %s has no driver and no released equal" % net)
+            if driver[0] == "=":
+                result = resolve(driver[1], target)
+                resolved[net] = result
+                return result
+            if driver[0] in gates:
+                gate, outputs = gates[driver[0]]
+            else:
+                master, connections = patched.instances[driver[0]]
+                cell = cells[master]
+                gate = new_cell(master)
+                outputs = {}
+                gates[driver[0]] = (gate, outputs)
+                for pin in cell.inputs:
+                    item = connections.get(pin)
+                    if item is None:
+                        continue
+                    connections_out.append((gate, pin, resolve(item, target)))
+            output = new_net()
+            resolved[net] = output
+            outputs[driver[1]] = output
+            connections_out.append((gate, driver[1], output))
+            return output
+
+        reconnect = []
+        for register, pin, net in roots:
+            target = places.get(register, anchor)
+            reconnect.append((register, pin, resolve(net, target)))
+        return created_cells, created_nets, connections_out, register_nets, reconnect, reuses
+
+    # Each reuse is proved by a miter of the two cones over their shared
+    # sources. A reuse that fails is banned and the patch built again.
+    released_source_nets = {key: net for net, key in old_sources.items()}
+    banned = set()
+    for round_number in range(1, 21):
+        created_cells, created_nets, connections_out, register_nets, reconnect, reuses = build(banned)
+        failed = prove_reuses(reuses, patched, released, cells, new_drivers, old_drivers,
+                              new_sources, old_sources, arguments.proof_dir, round_number)
+        print("eco_patch: round %d, %d reuses, %d refuted" % (round_number, len(reuses), len(failed)))
+        if not failed:
+            break
+        banned |= failed
+    else:
+        raise SystemExit("eco_patch: reuses still refuted after 20 rounds")
 
     # ------------------------------------------------------------------------
     # Dead released gates

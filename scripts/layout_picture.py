@@ -14,6 +14,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("layout")
 parser.add_argument("picture")
 parser.add_argument("--width", type=int, default=1600)
+parser.add_argument("--highlight", nargs="*", default=[], help="name prefixes of cells drawn on top in black")
+parser.add_argument("--window", type=float, nargs=4, help="x0 y0 x1 y1 in um; default the die")
 args = parser.parse_args()
 
 # Unit colours; the first matching prefix wins
@@ -56,7 +58,7 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("placement")
 layers = {}
-for prefix, colour in UNITS + [("macro", MACRO_COLOUR), ("sensor", SENSOR_COLOUR), ("die", 0)]:
+for prefix, colour in UNITS + [("macro", MACRO_COLOUR), ("sensor", SENSOR_COLOUR), ("die", 0), ("highlight", 0)]:
     layers[prefix] = layout.layer(db.LayerInfo(len(layers) + 1, 0, prefix or "other"))
 top.shapes(layers["die"]).insert(db.DBox(*die))
 
@@ -67,7 +69,9 @@ for name, master, x, y, orient in pattern.findall(components):
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     box = db.DBox(float(x) / dbu, float(y) / dbu, float(x) / dbu + width, float(y) / dbu + height)
-    if master == "thermal_sensor":
+    if any(name.replace("\\", "").startswith(prefix) for prefix in args.highlight):
+        unit = "highlight"
+    elif master == "thermal_sensor":
         unit = "sensor"
     elif master.startswith("fake"):
         unit = "macro"
@@ -80,7 +84,8 @@ view = lay.LayoutView()
 view.show_layout(layout, False)
 view.max_hier()
 # The outline goes first so that cells and macros are drawn over it
-for prefix, colour in [("die", 0xF4F4F4)] + UNITS + [("macro", MACRO_COLOUR), ("sensor", SENSOR_COLOUR)]:
+for prefix, colour in [("die", 0xF4F4F4)] + UNITS + [("macro", MACRO_COLOUR), ("sensor", SENSOR_COLOUR),
+                                                      ("highlight", 0x000000)]:
     properties = lay.LayerPropertiesNode()
     properties.source = f"{list(layers).index(prefix) + 1}/0"
     properties.fill_color = colour
@@ -88,7 +93,7 @@ for prefix, colour in [("die", 0xF4F4F4)] + UNITS + [("macro", MACRO_COLOUR), ("
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#ffffff")
-box = db.DBox(*die)
+box = db.DBox(*(args.window or die))
 view.zoom_box(box.enlarged(box.width() * 0.005, box.height() * 0.05))
 height = int(args.width * box.height() / box.width() * 1.1)
 view.save_image(args.picture, args.width, height)

@@ -175,8 +175,8 @@ except = ["_096289_", "_096297_", "_096300_", "_096301_", "_096302_",
 # Targets of the ECO
 # ----------------------------------------------------------------------------
 
-# The plan adds 57 cells (four scan flip-flops and 53 gates), removes the 17
-# gates listed under except, moves none, and routes 170 nets. Those listed
+# The plan adds 59 cells (four scan flip-flops and 55 gates), removes the 17
+# gates listed under except, moves none, and routes 172 nets. Those listed
 # cells are removed, not moved, so no cell may move.
 [[goal]]
 figure = "cells_moved"
@@ -184,8 +184,8 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 114
+max    = 118
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 340
+max    = 344
