@@ -103,12 +103,27 @@ $(ECO_DIR)/eco/plan.tcl: $(ECO_DIR)/stamps/plan
 eco: $(ECO_DIR)/9_eco.def
 eco-gds: $(ECO_DIR)/9_eco.gds
 
-$(ECO_DIR)/stamps/eco: $(ECO_START).odb $(ECO_DIR)/eco/patch.tcl $(ECO_DIR)/eco/plan.tcl $(LATE_VIEWS) \
-                       flow/hysteresis_eco.tcl FORCE
-	$(call update_stamp,$(ECO_SETTINGS))
+ECO_STEPS      = flow/hysteresis_eco.tcl flow/hysteresis_route.tcl flow/hysteresis_load.tcl \
+                 flow/hysteresis_finish.tcl scripts/eco_hold_nets.py
 
+$(ECO_DIR)/stamps/eco: $(ECO_START).odb $(ECO_DIR)/eco/patch.tcl $(ECO_DIR)/eco/plan.tcl $(LATE_VIEWS) \
+                       $(ECO_STEPS) FORCE
+	$(call update_stamp,$(ECO_SETTINGS) $(ROUTE_ADJUSTMENTS) $(SLEW_MARGIN))
+
+# Patch and placement; the route of the patch's nets alone, with every
+# other net held as special wiring; those routes put back into the placed
+# DEF; its database; repair, fill and the final database. Each step saves
+# its result.
 $(ECO_DIR)/9_eco.odb: $(ECO_DIR)/stamps/eco
-	$(call run_layout,flow/hysteresis_eco.tcl,$(ECO_START).odb,$(ECO_DIR)/logs/9_eco.log,BUILD_DIR=$(ECO_DIR))
+	$(call run_layout,flow/hysteresis_eco.tcl,$(ECO_START).odb,$(ECO_DIR)/logs/9_eco_place.log,BUILD_DIR=$(ECO_DIR))
+	python3 scripts/eco_hold_nets.py hold --placed $(ECO_DIR)/9_eco_placed.def --touched $(ECO_DIR)/eco/touched.txt \
+		--tech-lef $(TECH_LEF) --new-cells $(ECO_DIR)/eco/new_cells.txt --routed-list $(ECO_DIR)/eco/routed.txt \
+		--output $(ECO_DIR)/9_eco_held.def
+	$(call run_layout,flow/hysteresis_route.tcl,$(ECO_DIR)/9_eco_held.def,$(ECO_DIR)/logs/9_eco_route.log,BUILD_DIR=$(ECO_DIR))
+	python3 scripts/eco_hold_nets.py splice --placed $(ECO_DIR)/9_eco_placed.def --routed $(ECO_DIR)/9_eco_held_routed.def \
+		--touched $(ECO_DIR)/eco/routed.txt --output $(ECO_DIR)/9_eco_routed.def
+	$(call run_layout,flow/hysteresis_load.tcl,$(ECO_DIR)/9_eco_routed.def,$(ECO_DIR)/logs/9_eco_load.log,BUILD_DIR=$(ECO_DIR))
+	$(call run_layout,flow/hysteresis_finish.tcl,$(ECO_DIR)/9_eco_routed.odb,$(ECO_DIR)/logs/9_eco.log,BUILD_DIR=$(ECO_DIR))
 
 $(ECO_DIR)/9_eco.def $(ECO_DIR)/9_eco.v: $(ECO_DIR)/9_eco.odb
 	@test -f $@

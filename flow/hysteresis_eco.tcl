@@ -1,6 +1,6 @@
 # ============================================================================
 # hysteresis_eco.tcl
-# Alarm hysteresis patched into the released routed layout
+# Alarm hysteresis patched into the released layout and placed
 # ============================================================================
 
 source [file dirname [info script]]/corners.tcl
@@ -199,6 +199,37 @@ proc place_unlocked {} {
 place_unlocked
 global_connect
 
+# Slew is repaired on estimated wires before the one route of the patch,
+# with the margin of the flow's stages before routing. Released cells and
+# the nets that the patch leaves alone are held untouched, so the repair
+# acts only on the patch's nets and buffers rather than resizes.
+proc hold_released {state} {
+    foreach inst [$::block getInsts] {
+        if {[info exists ::before([$inst getName])]} {
+            $inst setDoNotTouch $state
+        }
+    }
+    foreach net [$::block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![dict exists $::repairable [$net getName]]} {
+            $net setDoNotTouch $state
+        }
+    }
+}
+
+set repairable $touched
+hold_released 1
+repair_design -slew_margin $::env(SLEW_MARGIN)
+hold_released 0
+place_unlocked
+global_connect
+foreach inst [$block getInsts] {
+    if {![info exists before([$inst getName])]} {
+        foreach iterm [$inst getITerms] {
+            touch_net [$iterm getNet]
+        }
+    }
+}
+
 set moves [open $reports/9_eco_new_cells.txt w]
 puts $moves [format "%-44s %-24s %9s %9s %9s" cell master x_um y_um moved_um]
 foreach inst $new_cells {
@@ -210,140 +241,37 @@ foreach inst $new_cells {
 close $moves
 
 # ----------------------------------------------------------------------------
-# Routing of the changed nets
+# Hand-over to the route
 # ----------------------------------------------------------------------------
 
-proc route_touched {name} {
-    foreach net [dict values $::touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+# The touched nets lose their wires and are routed in a session of their
+# own (flow/hysteresis_route.tcl), where every other net is held.
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
-    puts "eco: [dict size $::touched] nets to route in $name"
-    global_route -end_incremental
-    detailed_route -output_drc $::reports/${name}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
+set out [open $eco_dir/eco/touched.txt w]
+puts $out [join [lsort [dict keys $touched]] "\n"]
+close $out
 
-route_touched 9_eco_patch
-set patch_nets [dict keys $touched]
-
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
-report_stage 9_eco_patched
-
-# ----------------------------------------------------------------------------
-# Repair on extracted wires
-# ----------------------------------------------------------------------------
-
-# Paths through the leaves that gained sinks and through the new logic are
-# repaired like any other, with every released cell held in place.
+# The new cells' outlines, over which released wiring is set free
+set out [open $eco_dir/eco/new_cells.txt w]
 foreach inst [$block getInsts] {
-    set placed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-if {[worst_slack -max -corner slow] < 0} {
-    repair_timing -setup -setup_margin 0
-}
-
-# The router's hold repair also pads every endpoint that meets hold by less
-# than its margin (7,234 of them here), which would rebuild the released
-# design, so it runs only where a path misses the margin.
-if {[worst_slack -min -corner fast] < $::env(ECO_HOLD_MARGIN)} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-}
-place_unlocked
-
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists placed($name)] && $placed($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        touch_net [$iterm getNet]
+    if {![info exists before([$inst getName])]} {
+        set box [$inst getBBox]
+        puts $out "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     }
 }
-route_touched 9_eco_repair
-set repair_nets [dict keys $touched]
+close $out
+puts "eco: [dict size $touched] nets to route"
 
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
+# The released cells and fill, for the steps after the route
+set out [open $eco_dir/eco/released.tcl w]
+puts $out "# Written by flow/hysteresis_eco.tcl: cells and fill of the released layout."
+puts $out "array set before [list [array get before]]"
+puts $out "set fill [list $fill]"
+close $out
 
-# Released fill goes back where it stood unless a new, moved or resized cell
-# covers part of it; the gaps left are filled anew.
-set taken [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && [lrange $before($name) 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-set dropped {}
-foreach item $fill {
-    lassign $item name master_name x y orient
-    set master [[ord::get_db] findMaster $master_name]
-    set right [expr {$x + [$master getWidth]}]
-    set clear 1
-    if {[dict exists $taken $y]} {
-        foreach span [dict get $taken $y] {
-            if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
-                set clear 0
-                break
-            }
-        }
-    }
-    if {!$clear} {
-        lappend dropped $name
-        continue
-    }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-puts "eco: [llength $fill] fill cells taken out, $restored put back, [llength $dropped] dropped"
-
-save_stage 9_eco
-write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $eco_dir/9_eco.v
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
-report_stage 9_eco
-leaf_arrivals $reports/9_eco_arrivals_after.txt
-
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    if {![info exists before($name)]} {
-        incr added
-        continue
-    }
-    if {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
-        incr resized
-    }
-    if {[lrange $before($name) 1 2] ne [$inst getLocation]} {
-        incr moved
-    }
-}
-set summary [open $reports/9_eco_summary.txt w]
-puts $summary "cells added        $added"
-puts $summary "cells removed      [llength $eco_removed]"
-puts $summary "cells resized      $resized"
-puts $summary "cells moved        $moved"
-puts $summary "fill dropped       [llength $dropped]"
-puts $summary "fill added         [expr {[llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? [$inst getName] : ""}}] {.}]] - $restored}]"
-puts $summary "nets routed, patch  [llength $patch_nets]"
-puts $summary "nets routed, repair [llength $repair_nets]"
-close $summary
-puts [exec cat $reports/9_eco_summary.txt]
+save_stage 9_eco_placed
