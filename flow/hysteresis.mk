@@ -77,6 +77,9 @@ ECO_HOLD       = scan_en=0 test_mode=0
 
 eco-patch: $(ECO_DIR)/eco/plan.tcl
 
+$(ECO_START).odb: $(ECO_START).def
+	@test -f $@
+
 $(ECO_DIR)/stamps/patch: $(ECO_DIR)/1_synth.v $(ECO_START).v $(ECO_START).def scripts/eco_patch.py FORCE
 	$(call update_stamp,$(ECO_ANCHOR) $(ECO_INVERTER) $(ECO_PREFIX) $(ECO_HOLD) $(SCAN_CELL))
 
