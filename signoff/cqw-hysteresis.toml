@@ -189,3 +189,14 @@ max    = 118
 [[goal]]
 figure = "nets_rerouted"
 max    = 344
+
+# ----------------------------------------------------------------------------
+# Faults of release 1.1
+# ----------------------------------------------------------------------------
+
+# The hysteresis compare must be caught by the bench however the mutant
+# draw falls.
+[[fault]]
+name  = "hysteresis_compare"
+patch = "tests/faults/hysteresis_compare.patch"
+fails = "bench"
