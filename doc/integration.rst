@@ -654,7 +654,8 @@ their typical timing.
 
 Release 1.0 is signed off: the whole sign-off run r16 ended SIGNOFF PASS
 with an empty pending list, and the project's own checks passed in the same
-run. The following limitations stand beside it.
+run. Release 1.1's status is given in the README, from run r19. The
+following limitations stand beside both.
 
 * The SRAM macros have typical views only, so every path through them is
   an estimate at SS and FF, and every corner's model carries their typical

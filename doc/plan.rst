@@ -1508,10 +1508,18 @@ of the following table run under make, each on the result of the one before.
    * - Plan
      - ``eco-patch``
      - the clock leaf and the chain position of each new flip-flop
-   * - Layout
+   * - Placement
      - ``eco``
-     - patch, placement of the new cells, clock and scan connections,
-       incremental route, repair, fill, final database, DEF and netlist
+     - patch, placement of the new cells, clock and scan connections, slew
+       repair of the patch's nets on estimated wires
+   * - Route
+     - ``eco``
+     - the patch's nets routed with every other net held as special wiring,
+       then put back into the placed DEF
+   * - Finish
+     - ``eco``
+     - clean-up route, repair on extracted wires, fill, final database, DEF
+       and netlist
    * - GDS and views
      - ``eco-gds``, ``eco-views``
      - as for release 1.0
@@ -1531,7 +1539,19 @@ patched RTL's netlist.
 The new cells are placed in free sites beside the control unit's registers
 that they connect to, each starting at the mean of its neighbours' places,
 with every released cell locked, so that only new cells move. Fill is taken
-out for the edit and put back wherever no new cell stands on it.
+out for the edit and put back wherever no new cell stands on it. Repairs act
+only on the patch's nets, with released cells and nets held untouched, so
+no released cell is resized or moved.
+
+The router, left to itself, rips up released neighbours while it clears the
+conflicts of the patch's first routes, and rerouted two to four times as
+many nets as the patch touches. The patch's nets are therefore routed in a
+session of their own, from a DEF in which every other net is special wiring
+of the same shapes, which the router keeps as it is. Nets with wiring on M1
+or M2 over a new cell stay free, so that the new pins can be reached. The
+routes are then put back into the placed DEF, whose other nets keep their
+released wiring exactly, and a normal detailed route clears what conflicts
+are left.
 
 11.3 Clocks and Scan
 --------------------

@@ -105,12 +105,26 @@ proc hold_released {state} {
     }
 }
 
+# The patch's nets, and the nets into and out of every sink of a leaf that
+# gained sinks, so that any path that starts or ends at those sinks can be
+# repaired
 set repairable [dict create]
 set out [open $eco_dir/eco/routed.txt]
 foreach name [split [string trim [read $out]] "\n"] {
     dict set repairable $name 1
 }
 close $out
+foreach leaf $eco_leaves {
+    foreach iterm [[$block findNet $leaf] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        foreach pin [[$iterm getInst] getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ne [$iterm getNet]} {
+                dict set repairable [$net getName] 1
+            }
+        }
+    }
+}
 global_route -start_incremental
 hold_released 1
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
@@ -178,6 +192,19 @@ foreach item $fill {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# Every supply pin must be on its net, the put-back fill's too.
+set open 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open
+        }
+    }
+}
+if {$open > 0} {
+    error "eco: $open supply pins without a net"
+}
 puts "eco: [llength $fill] fill cells taken out, $restored put back, [llength $dropped] dropped"
 
 save_stage 9_eco
