@@ -194,3 +194,34 @@ standard cells, taps and macros.
      - n/a
      - n/a
      - ``r17_mutant_proofs.rst``
+   * - r18
+     - release 1.1 (alarm hysteresis), ECO on r16's layout
+     - ECO routed; sign-off stopped at a gate-simulation failure; patch
+       proved and route held after it
+     - 30.4 (flow)
+     - 0
+     - 8.4 (flow)
+     - n/a
+     - 0
+     - n/a
+     - ``r18_hysteresis_eco.rst``
+   * - r19
+     - same, commit 219a17d
+     - clean checkout; ECO sign-off stopped at open fill supply pins
+     - 31.6 (flow)
+     - 0
+     - 8.4 (flow)
+     - n/a
+     - 0
+     - n/a
+     - ``r19_eco_grid.rst``
+   * - r20
+     - same, commit a320783
+     - clean checkout: both releases built and signed off in one run
+     - see record
+     - see record
+     - see record
+     - n/a
+     - see record
+     - see record
+     - ``r20_release11.rst``

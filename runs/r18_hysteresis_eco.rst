@@ -329,5 +329,5 @@ patch's nets alone. The stage then gave:
 with 286 nets whose wiring differs from release 1.0's, 0 router violations,
 setup +31.6 ps at SS and hold +8.42 ps at FF in the flow's own timing, and
 the equivalence checker again proving the netlist equal to the patched RTL.
-The 65 cells are the plan's 59 and six buffers of the slew repair. Run r19
-judges this layout.
+The 65 cells are the plan's 59 and six buffers of the slew repair. Runs r19
+and r20 judge this layout.
