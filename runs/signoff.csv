@@ -16,3 +16,20 @@ cqw,setup_slack_ns,0.030126
 cqw,synth_cells,76499
 cqw,timed_endpoints,81663
 cqw,wire_length_um,1.34119e+06
+cqw-hysteresis,bench_kmsg_cycles,3000
+cqw-hysteresis,bench_kmsg_even_slots_cycles,3000
+cqw-hysteresis,bench_kmsg_one_queue_cycles,3000
+cqw-hysteresis,bench_release_cycles,14
+cqw-hysteresis,cell_area_um2,16727.8
+cqw-hysteresis,core_area_um2,75875.8
+cqw-hysteresis,die_area_um2,77576.4
+cqw-hysteresis,excepted_endpoints,116
+cqw-hysteresis,exceptions,15
+cqw-hysteresis,hold_slack_ns,0.008315
+cqw-hysteresis,max_delays_ns,13.75
+cqw-hysteresis,period_ns,1.25
+cqw-hysteresis,power_mw,135.605
+cqw-hysteresis,setup_slack_ns,0.032985
+cqw-hysteresis,synth_cells,73950
+cqw-hysteresis,timed_endpoints,81679
+cqw-hysteresis,wire_length_um,1.34276e+06
