@@ -200,3 +200,10 @@ max    = 344
 name  = "hysteresis_compare"
 patch = "tests/faults/hysteresis_compare.patch"
 fails = "bench"
+
+# The survivor of run r20's mutant draw: the read decode of ALARM_HYST
+# without address bit 11
+[[fault]]
+name  = "hysteresis_decode"
+patch = "tests/faults/hysteresis_decode.patch"
+fails = "bench"

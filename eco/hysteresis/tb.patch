@@ -149,7 +149,7 @@
      // Timed steps are package tasks and untimed work sits in class
      // functions, which are compiled once. Class tasks that wait are
      // avoided, because Verilator 5.046 loses values carried through their
-@@ -2171,6 +2178,384 @@
+@@ -2171,6 +2178,394 @@
      endtask
  
      // ========================================================================
@@ -295,12 +295,22 @@
 +    endtask
 +
 +    task automatic hysteresis_registers();
-+        logic [3:0] strobes [$] = '{4'b0000, 4'b0001, 4'b0111, 4'b1110};
++        logic [3:0]  strobes [$] = '{4'b0000, 4'b0001, 4'b0111, 4'b1110};
++        logic [11:0] alias_addresses [$] = '{12'h114, 12'h118, 12'h130, 12'h150, 12'h190,
++                                             12'h310, 12'h510, 12'h910};
 +        check_alarm_registers();
 +
 +        // Unused bits
 +        alarm_write(REG_ALARM_HYST, 32'hFFFF_FFFF);
 +        reg_expect(REG_ALARM_HYST, 32'(alarm_hyst_expect), 32'hFFFF_FFFF);
++
++        // Every unmapped address one bit away from 0x110 reads 0 and
++        // ignores writes, so no address bit of the decode is dropped.
++        foreach (alias_addresses[i]) begin
++            reg_expect(alias_addresses[i], 0, 32'hFFFF_FFFF);
++            reg_write(alias_addresses[i], 32'h0000_0003);
++            reg_expect(REG_ALARM_HYST, 32'(alarm_hyst_expect), 32'hFFFF_FFFF);
++        end
 +
 +        // Partial strobes
 +        alarm_write(REG_ALARM_HYST, 32'hA5A5_A5A6);
@@ -534,7 +544,7 @@
      // Random stress
      // ========================================================================
  
-@@ -2434,6 +2819,13 @@
+@@ -2434,6 +2829,13 @@
              "cases":      test_cases();
              default:      model::fail($sformatf("unknown test %s", test));
          endcase
