@@ -175,7 +175,7 @@ ECO_VIEW_FILES = $(ECO_VIEWS)/$(TOP).gds $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(
                  $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS)/$(TOP)_$(mode).sdc) \
                  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(corner).lib $(ECO_VIEWS)/$(TOP)_$(corner).spef)
 
-.PHONY: eco-views eco-views-compare eco-views-same
+.PHONY: eco-views eco-views-compare eco-views-same eco-views-same-bad
 
 eco-views: $(ECO_VIEWS)/README.txt
 
@@ -222,10 +222,11 @@ eco-views-compare: $(ECO_VIEWS)/$(TOP)_slow.lib $(ECO_VIEWS)/$(TOP)_slow.spef fl
 		--flat $(ECO_VIEWS_WORK)/$(TOP)_flat_slow.tsv --load 4 --per-group 10 \
 		--report $(ECO_DIR)/reports/views_compare.txt
 
-# Release 1.1 keeps release 1.0's abstract and pin order exactly.
-eco-views-same: $(ECO_VIEWS)/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef $(ECO_DIR)/9_eco.def
-	cmp $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS)/$(TOP).lef
-	@echo "eco-views-same: the abstract of release 1.1 equals release 1.0's"
+# Release 1.1 keeps release 1.0's abstract and pin order exactly. The ECO's
+# database comes from a DEF, which lists the pins in another order, so the
+# abstracts are compared pin by pin.
+eco-views-same: $(ECO_VIEWS)/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef $(ECO_DIR)/9_eco.def scripts/compare_lef.py
+	python3 scripts/compare_lef.py $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS)/$(TOP).lef
 	$(PIN_ORDER) --check --def $(ECO_DIR)/9_eco.def --output doc/pin_order.rst
 	@echo "eco-views-same: the pin order of release 1.1 equals the integration notes' tables"
 
@@ -250,3 +251,12 @@ signoff-hysteresis: eco-src $(ECO_DIR)/9_eco.gds $(ECO_DIR)/9_eco.v
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks FINAL_DEF=$(ECO_DIR)/9_eco.def STITCHED_NETLIST=$(ECO_DIR)/9_eco.v \
 		SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) OWN_DIR=$(ECO_OWN_DIR)
+
+# The comparison must fail on an abstract with one supply strap moved.
+eco-views-same-bad: $(ECO_VIEWS)/$(TOP).lef scripts/compare_lef.py
+	@mkdir -p $(ECO_DIR)/bad
+	sed '0,/RECT  3.28 7.78 673.652 9.38/s//RECT  3.28 7.78 673.652 9.40/' $(ECO_VIEWS)/$(TOP).lef > $(ECO_DIR)/bad/moved_strap.lef
+	! python3 scripts/compare_lef.py $(VIEWS_DIR)/$(TOP).lef $(ECO_DIR)/bad/moved_strap.lef | tee $(ECO_DIR)/bad/compare_lef.txt
+	grep -q '^FAIL compare_lef: 1 differences: pin VDD differs' $(ECO_DIR)/bad/compare_lef.txt
+	@echo "eco-views-same-bad: the moved strap failed as it must"
+
