@@ -1329,6 +1329,35 @@ The following table lists the twelve runs, each selected by ``+test=NAME``.
        response and a close of one slot in one cycle, and an append behind a
        slot whose release is in flight.
 
+Release 1.1's bench is the same bench patched (``eco/hysteresis``), and its
+design description (``designs/cqw-hysteresis.json``) adds ``+hysteresis`` to
+the runs ``sensor`` and ``ctl_reset``, which then go on after release 1.0's
+part, so every release 1.0 test runs unchanged on the patched RTL. The
+cases it adds are listed in the following table. The bench finds the edge
+that loads a sample from the ports alone, from the edges at which
+``ot_alarm`` changes, and the bench's model gives the alarm for every
+sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``sensor`` with ``+hysteresis``
+     - ``ALARM_HYST`` reset value, read-back of bits 3:0 and partial-strobe
+       writes; temperature stepping across THRESH with HYST 4 (one rise, no
+       fall until temperature + 4 < THRESH); THRESH - HYST holds and one
+       below clears; HYST equal to THRESH and HYST 15 with THRESH 10 never
+       clear, nor does temperature 1023 with THRESH 1020 and HYST 15; HYST
+       0 against release 1.0's rule on twelve samples; ``ALARM_HYST`` and
+       ``ALARM_THRESH`` writes answered one edge before, at and after the
+       loading edge, with the outcome of the Interface Definition, section 8
+   * - ``ctl_reset`` with ``+hysteresis``
+     - A control reset alone in mid-traffic with HYST set and the alarm
+       high: HYST reads 0 and the alarm is low after it, and an access to
+       ``ALARM_HYST`` presented at the release completes at the first edge
+       that the Interface Definition, section 2, allows
+
 On the release commit (run r16, commit e907325) every one of the twelve
 runs passed in sign-off's bench check (17 of 17 items, the figures and the
 reference model's checks included), and on the synthesized and the final
