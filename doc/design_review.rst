@@ -23,7 +23,7 @@ or run has passed on the current design. Statuses are those of the whole
 sign-off run r16, on commit e907325, which runs the bench, coverage and
 mutants as well as the layout checks, and of the project's own checks in
 the same run. Findings E1 to E5 take those of release 1.1's whole sign-off
-run r20, on commit a320783.
+run r21, on commit 49a01c1.
 
 2. Findings
 ===========
@@ -293,7 +293,7 @@ fix and the test or run that covers it.
      - bench run sensor with ``+hysteresis``: ``ALARM_HYST`` and
        ``ALARM_THRESH`` writes answered one edge before, at and one edge
        after the loading edge.
-     - closed: the run passes in r20's bench and on both netlists
+     - closed: the run passes in r21's bench and on both netlists
    * - E2
      - THRESH 10 and HYST 15 with the alarm raised. A clear written as
        temperature < THRESH - HYST wraps to a large bound and clears the
@@ -304,7 +304,7 @@ fix and the test or run that covers it.
      - bench run sensor with ``+hysteresis``: the edge cases of THRESH -
        HYST, HYST equal to THRESH, HYST 15 with THRESH 10, and THRESH 1020
        with HYST 15 at temperature 1023.
-     - closed: the run passes in r20; the wrapped and 10-bit forms of the
+     - closed: the run passes in r21; the wrapped and 10-bit forms of the
        compare failed it
    * - E3
      - All four new flip-flops on one chain make it 2,323 long against
@@ -316,7 +316,7 @@ fix and the test or run that covers it.
        section 11.3).
      - ``make eco-check-scan`` on the ECO's DEF; own check scan_flush on
        the ECO netlist.
-     - closed: chains of 2,320 and 2,319 flip-flops, all eight flush (r20)
+     - closed: chains of 2,320 and 2,319 flip-flops, all eight flush (r21)
    * - E4
      - A leaf that gains clock pins delays every sink that it already
        drives, among them ``ctl_clk`` registers that pass data to ``clk``
@@ -326,10 +326,10 @@ fix and the test or run that covers it.
      - No leaf takes more than two new sinks; the arrival at every sink of
        each loaded leaf is reported before and after, and hold repair acts
        on any path that misses its margin (Specification, section 11.3).
-     - run r18: arrivals at the 23 released sinks of the three loaded
+     - runs r18 and r21: arrivals at the 22 released sinks of the three loaded
        leaves; sign-off slack on ``cqw-hysteresis``.
      - closed: sinks 5.7 to 9.4 ps later at SS and 2.3 to 3.9 ps at FF,
-       hold +8.3 ps at FF (r20)
+       hold +8.3 ps at FF (r21)
    * - E5
      - The ECO's own ``record`` check has no rows until they are recorded,
        so its first whole run fails. A ``cells_moved`` goal of 0 fails
@@ -339,6 +339,6 @@ fix and the test or run that covers it.
        ``--record`` and its rows committed. ``except`` lists only the
        17 removed gates, none moved, and ``cells_moved`` stays bounded at 0.
      - sign-off record and goals of ``cqw-hysteresis``.
-     - open in part: the first two whole ECO runs failed, so r20 wrote the
-       rows itself and its record check compared nothing; goals pass
-
+     - closed: r20 wrote the rows after the first two whole ECO runs
+       failed; the clean-checkout run r21 compared 17 figures with them,
+       each within its tolerance, and its goals passed

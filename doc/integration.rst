@@ -340,7 +340,7 @@ placed at the crossing. Clock gates take ``scan_en`` as their test enable, so
 gated registers shift like the others.
 
 The following table gives each chain as counted in the final netlists of
-release 1.0 (run r16) and release 1.1 (run r18) by the own check
+release 1.0 (run r16) and release 1.1 (run r21) by the own check
 scan_flush, which agrees with the stitching lines of the flow's log and, in
 release 1.1, with the ECO's plan. Release 1.1 puts one flip-flop more on
 chains 2, 3, 4 and 6, each of which inverts, so those chains change
@@ -428,7 +428,7 @@ frequency of 100 MHz (section 2.2). A full load of the longest chain takes
 ``test_mode`` and ``scan_en`` must be 0. Each ``scan_out`` passes an AND
 gate with ``scan_en`` and a port buffer, so it is 0 in functional
 operation, also after any reset (own check reset_xcheck on the final
-netlists of runs r16 and r18).
+netlists of runs r16 and r21).
 
 6. Power
 ========
@@ -640,11 +640,13 @@ commit e907325, and the slow model agrees with flat timing at SS within
 
 ``make views`` builds release 1.1's views too, by the same scripts from the
 ECO layout, into ``build/cqw-hysteresis/views``. Its LEF equals release
-1.0's byte for byte, and the final DEF of release 1.1 gives exactly the pin
-order tables of section 4.4 (``make eco-views-same``). Its slow model agrees
-with flat timing of the ECO layout at SS within 1.05 ps over the same 72
-ports (``make eco-views-compare``, run r18). The netlist, GDS, parasitics
-and timing models differ from release 1.0's by the ECO's cells.
+1.0's pin by pin, with the same outline, obstructions and properties (the
+ECO's database lists the pins in another order, so the files differ in
+order only), and the final DEF of release 1.1 gives exactly the pin order
+tables of section 4.4 (``make eco-views-same``). Its slow model agrees with
+flat timing of the ECO layout at SS within 1.04 ps over the same 72 ports
+(``make eco-views-compare``, run r21). The netlist, GDS, parasitics and
+timing models differ from release 1.0's by the ECO's cells.
 
 The SRAM macros have typical views only, so every corner's model carries
 their typical timing.
@@ -654,7 +656,7 @@ their typical timing.
 
 Release 1.0 is signed off: the whole sign-off run r16 ended SIGNOFF PASS
 with an empty pending list, and the project's own checks passed in the same
-run. Release 1.1's status is given in the README, from run r19. The
+run. Release 1.1's status is given in the README, from run r21. The
 following limitations stand beside both.
 
 * The SRAM macros have typical views only, so every path through them is

@@ -217,11 +217,23 @@ standard cells, taps and macros.
      - ``r19_eco_grid.rst``
    * - r20
      - same, commit a320783
-     - clean checkout: both releases built and signed off in one run
-     - see record
-     - see record
-     - see record
+     - clean checkout: SIGNOFF PASS cqw-hysteresis (recorded); cut off by a
+       machine shutdown during release 1.0's sign-off
+     - 33.0
+     - 0
+     - 8.3
      - n/a
-     - see record
-     - see record
+     - 0
+     - 42,943
      - ``r20_release11.rst``
+   * - r21
+     - same, commit 49a01c1
+     - clean checkout: SIGNOFF PASS of both releases, own checks of both,
+       views; release bars of release 1.1 passed
+     - 33.0 (release 1.0: 30.1)
+     - 0
+     - 8.3
+     - n/a
+     - 0
+     - 42,943
+     - ``r21_release11.rst``
