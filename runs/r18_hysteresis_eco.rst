@@ -264,12 +264,8 @@ the cone built again. On this patch the first round refuted three of 67
 reuses, and 13 rounds left 53 reuses all proved. The patch then adds 59
 cells (four flip-flops and 55 gates: one more ``AO32x1`` and one more
 ``INVx1``), removes the same 17 gates, and the stage routes 172 nets. The
-equivalence checker proves the new ECO netlist equal to the patched RTL:
-
-.. code-block:: text
-
-   [eqcheck] No difference was found.
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+equivalence checker proves the new ECO netlist equal to the patched RTL
+(``make eco-equiv``; its verdict is quoted in ``tools/README.rst``).
 
 The goals were set again from this plan: ``cells_added`` at most 118 and
 ``nets_rerouted`` at most 344. The leaves and chain positions of section 1
