@@ -172,15 +172,32 @@ $(SPARES_DIR)/stamps/route: $(SPARES_DIR)/6_cts.odb $(LATE_VIEWS) flow/route.tcl
 $(SPARES_DIR)/stamps/eco: $(SPARES_DIR)/7_route.odb $(LATE_VIEWS) flow/eco.tcl FORCE
 	$(call update_stamp,$(ECO_SETTINGS))
 
-# A second repair round from the extracted wires, with a setup margin for
-# the difference between the flow's timing and sign-off's (run r23)
-CLOSURE_SETUP_MARGIN = 15
-CLOSURE_BUFFER       = BUFx12f_ASAP7_75t_L
+# A second repair round from the extracted wires. Sign-off chose another
+# register's clock pin as the reference of the port delays than the flow
+# did and read a port path 18 ps below the flow (run r23), hence the setup
+# margin. The port register that sign-off read 10 ps later than the flow
+# sets the bound on late port registers, and a detoured wire across a
+# staging pin channel the split of long detours.
+CLOSURE_SETUP_MARGIN  = 30
+CLOSURE_BUFFER        = BUFx12f_ASAP7_75t_L
+CLOSURE_DETOUR_LENGTH = 100
+CLOSURE_DETOUR_RATIO  = 3
+CLOSURE_PORT_LATE     = 42
+CLOSURE_LEAF_BUFFER   = BUFx12_ASAP7_75t_L
+CLOSURE_GATE          = ICGx2_ASAP7_75t_L
+CLOSURE_SETTINGS      = CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) CLOSURE_BUFFER=$(CLOSURE_BUFFER) \
+                        CLOSURE_DETOUR_LENGTH=$(CLOSURE_DETOUR_LENGTH) CLOSURE_DETOUR_RATIO=$(CLOSURE_DETOUR_RATIO) \
+                        CLOSURE_PORT_LATE=$(CLOSURE_PORT_LATE) CLOSURE_LEAF_BUFFER=$(CLOSURE_LEAF_BUFFER) \
+                        CLOSURE_GATE=$(CLOSURE_GATE)
 
-$(SPARES_DIR)/stamps/closure: $(SPARES_DIR)/7_eco.odb $(LATE_VIEWS) flow/spares_closure.tcl FORCE
-	$(call update_stamp,$(ECO_SETTINGS) $(CLOSURE_SETUP_MARGIN) $(CLOSURE_BUFFER))
+$(SPARES_DIR)/stamps/closure: $(SPARES_DIR)/7_eco.odb $(LATE_VIEWS) flow/spares_closure.tcl scripts/route_midpoint.py FORCE
+	$(call update_stamp,$(ECO_SETTINGS) $(CLOSURE_SETTINGS))
 
-$(SPARES_DIR)/stamps/final: $(SPARES_DIR)/7_closure.odb $(LATE_VIEWS) flow/final.tcl FORCE
+# The second round repairs from the wires that the first one routed.
+$(SPARES_DIR)/stamps/closure2: $(SPARES_DIR)/7_closure.odb $(LATE_VIEWS) flow/spares_closure.tcl scripts/route_midpoint.py FORCE
+	$(call update_stamp,$(ECO_SETTINGS) $(CLOSURE_SETTINGS))
+
+$(SPARES_DIR)/stamps/final: $(SPARES_DIR)/7_closure2.odb $(LATE_VIEWS) flow/final.tcl FORCE
 	$(call update_stamp,$(TOP))
 
 $(SPARES_DIR)/stamps/gds: $(SPARES_DIR)/8_final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) \
@@ -197,11 +214,15 @@ $(SPARES_DIR)/7_eco.odb: $(SPARES_DIR)/stamps/eco
 	$(call run_layout,flow/eco.tcl,$(SPARES_DIR)/7_route.odb,$(SPARES_DIR)/logs/7_eco.log,$(SPARES_ENV))
 
 $(SPARES_DIR)/7_closure.odb: $(SPARES_DIR)/stamps/closure
-	$(call run_layout,flow/spares_closure.tcl,$(SPARES_DIR)/7_eco.odb,$(SPARES_DIR)/logs/7_closure.log,$(SPARES_ENV) CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) \
-		CLOSURE_BUFFER=$(CLOSURE_BUFFER))
+	$(call run_layout,flow/spares_closure.tcl,$(SPARES_DIR)/7_eco.odb,$(SPARES_DIR)/logs/7_closure.log,$(SPARES_ENV) $(CLOSURE_SETTINGS) \
+		CLOSURE_STAGE=7_closure)
+
+$(SPARES_DIR)/7_closure2.odb: $(SPARES_DIR)/stamps/closure2
+	$(call run_layout,flow/spares_closure.tcl,$(SPARES_DIR)/7_closure.odb,$(SPARES_DIR)/logs/7_closure2.log,$(SPARES_ENV) $(CLOSURE_SETTINGS) \
+		CLOSURE_STAGE=7_closure2)
 
 $(SPARES_DIR)/8_final.def: $(SPARES_DIR)/stamps/final
-	$(call run_layout,flow/final.tcl,$(SPARES_DIR)/7_closure.odb,$(SPARES_DIR)/logs/8_final.log,$(SPARES_ENV))
+	$(call run_layout,flow/final.tcl,$(SPARES_DIR)/7_closure2.odb,$(SPARES_DIR)/logs/8_final.log,$(SPARES_ENV))
 
 $(SPARES_DIR)/8_final.gds: $(SPARES_DIR)/stamps/gds
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(SPARES_DIR)/8_final.def --top $(TOP) \
@@ -354,8 +375,12 @@ SPARES_OWN_DIR     = build/own-spares
 
 .PHONY: signoff-spares spares-own-checks released-layouts-check
 
+# SPARES_SIGNOFF_ARGS=--record writes release 2.0's figures to the run
+# record, without touching the other releases' rows.
+SPARES_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
 signoff-spares: spares-src $(SPARES_DIR)/8_final.gds $(SPARES_DIR)/8_final.v
-	signoff run $(SPARES_CONFIG) --out $(SPARES_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS); \
+	signoff run $(SPARES_CONFIG) --out $(SPARES_SIGNOFF_OUT) -j $(THREADS) $(SPARES_SIGNOFF_ARGS); \
 	verdict=$$?; \
 	$(MAKE) --no-print-directory spares-own-checks; \
 	checks=$$?; \
