@@ -244,18 +244,22 @@ SIGNOFF_ARGS ?=
 # Every release is built and signed off with its own checks, whatever the
 # others' verdicts. Release 2.0 runs beside the seed regression and releases
 # 1.1 and 1.0, which follow one another because release 1.1's ECO starts
-# from release 1.0's layout; each side takes half of the machine's threads.
+# from release 1.0's layout; the two sides take 14 of the 15 cores.
 # Release 1.1 goes before release 1.0, which is signed off already.
 .PHONY: signoff-release signoff-released
 
-LANE_THREADS = 7
+# Each side keeps the thread count that its layouts were built with, since a
+# layout repeats exactly only at a fixed count: release 2.0 eight (runs r23
+# and r24), releases 1.0 and 1.1 the flow's default of six (run r21).
+SPARES_THREADS   = 8
+RELEASED_THREADS = 6
 
 signoff:
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-spares THREADS=$(LANE_THREADS) > build/signoff/release20.log 2>&1 & \
+	$(MAKE) --no-print-directory signoff-spares THREADS=$(SPARES_THREADS) > build/signoff/release20.log 2>&1 & \
 	spares=$$!; \
-	$(MAKE) --no-print-directory signoff-released THREADS=$(LANE_THREADS) > build/signoff/release1x.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory signoff-released THREADS=$(RELEASED_THREADS) > build/signoff/release1x.log 2>&1 || status=1; \
 	wait $$spares || status=1; \
 	grep -h -E '^(SIGNOFF|PASS|FAIL) |^own-checks:|^released-layouts-check:|^[0-9]+ passed, [0-9]+ failed$$|: OK$$|FAILED' \
 		build/signoff/release1x.log build/signoff/release20.log; \
