@@ -79,3 +79,21 @@ module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
 
     assign GCLK = CLK & enable_latch;
 endmodule
+
+// The two-drive clock gate, the same function (release 2.0's closure sizes
+// the gates above late port registers to it).
+module ICGx2_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    reg enable_latch;
+
+    always_latch begin
+        if (CLK === 1'b0) begin
+            enable_latch = ENA | SE;
+        end else if (CLK !== 1'b1 && enable_latch !== (ENA | SE)) begin
+            enable_latch = 1'bx;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+endmodule
