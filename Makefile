@@ -242,35 +242,49 @@ SIGNOFF_OUT ?= build/signoff/cqw
 SIGNOFF_ARGS ?=
 
 # Every release is built and signed off with its own checks, whatever the
-# others' verdicts. Release 2.0 runs beside the seed regression and releases
-# 1.1 and 1.0, which follow one another because release 1.1's ECO starts
-# from release 1.0's layout; the two sides take 14 of the 15 cores.
-# Release 1.1 goes before release 1.0, which is signed off already.
-.PHONY: signoff-release signoff-released
+# others' verdicts. The builds run side by side: release 2.0 beside the seed
+# regression and releases 1.0 and 1.1, which follow one another because
+# release 1.1's ECO starts from release 1.0's layout. The whole sign-offs
+# then run one at a time, release 2.0, 1.1 and 1.0, each with SIGNOFF_JOBS
+# cores: two side by side, with an own check beside them, ran out of the
+# machine's 47 GB and the kernel stopped one (run r24).
+.PHONY: signoff-release signoff-builds signoff-released-build
 
 # Each side keeps the thread count that its layouts were built with, since a
 # layout repeats exactly only at a fixed count: release 2.0 eight (runs r23
 # and r24), releases 1.0 and 1.1 the flow's default of six (run r21).
 SPARES_THREADS   = 8
 RELEASED_THREADS = 6
+SIGNOFF_JOBS     = 10
 
 signoff:
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-spares THREADS=$(SPARES_THREADS) > build/signoff/release20.log 2>&1 & \
-	spares=$$!; \
-	$(MAKE) --no-print-directory signoff-released THREADS=$(RELEASED_THREADS) > build/signoff/release1x.log 2>&1 || status=1; \
-	wait $$spares || status=1; \
+	$(MAKE) --no-print-directory signoff-builds || status=1; \
+	for release in signoff-spares signoff-hysteresis signoff-release; do \
+		$(MAKE) --no-print-directory $$release THREADS=$(SIGNOFF_JOBS) > build/signoff/$$release.log 2>&1 || status=1; \
+	done; \
+	$(MAKE) --no-print-directory released-layouts-check > build/signoff/released-layouts-check.log 2>&1 || status=1; \
 	grep -h -E '^(SIGNOFF|PASS|FAIL) |^own-checks:|^released-layouts-check:|^[0-9]+ passed, [0-9]+ failed$$|: OK$$|FAILED' \
-		build/signoff/release1x.log build/signoff/release20.log; \
+		build/signoff/regress.log build/signoff/signoff-spares.log build/signoff/signoff-hysteresis.log \
+		build/signoff/signoff-release.log build/signoff/released-layouts-check.log; \
 	exit $$status
 
-signoff-released:
+signoff-builds:
+	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory regress REGRESS_JOBS=3 || status=1; \
-	$(MAKE) --no-print-directory signoff-hysteresis || status=1; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory released-layouts-check || status=1; \
+	$(MAKE) --no-print-directory spares-src $(SPARES_DIR)/8_final.gds $(SPARES_DIR)/8_final.v \
+		THREADS=$(SPARES_THREADS) > build/signoff/build20.log 2>&1 & \
+	spares=$$!; \
+	$(MAKE) --no-print-directory signoff-released-build THREADS=$(RELEASED_THREADS) || status=1; \
+	wait $$spares || status=1; \
+	exit $$status
+
+signoff-released-build:
+	@status=0; \
+	$(MAKE) --no-print-directory regress REGRESS_JOBS=3 > build/signoff/regress.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory $(BUILD_DIR)/8_final.gds $(BUILD_DIR)/8_final.v eco-src $(ECO_DIR)/9_eco.gds \
+		$(ECO_DIR)/9_eco.v > build/signoff/build1x.log 2>&1 || status=1; \
 	exit $$status
 
 signoff-release: $(BUILD_DIR)/8_final.gds $(BUILD_DIR)/8_final.v
