@@ -33,3 +33,20 @@ cqw-hysteresis,setup_slack_ns,0.032985
 cqw-hysteresis,synth_cells,73950
 cqw-hysteresis,timed_endpoints,81679
 cqw-hysteresis,wire_length_um,1.34276e+06
+cqw-spares,bench_kmsg_cycles,3000
+cqw-spares,bench_kmsg_even_slots_cycles,3000
+cqw-spares,bench_kmsg_one_queue_cycles,3000
+cqw-spares,bench_release_cycles,14
+cqw-spares,cell_area_um2,16786.8
+cqw-spares,core_area_um2,75875.8
+cqw-spares,die_area_um2,77576.4
+cqw-spares,excepted_endpoints,116
+cqw-spares,exceptions,15
+cqw-spares,hold_slack_ns,0.003241
+cqw-spares,max_delays_ns,13.75
+cqw-spares,period_ns,1.25
+cqw-spares,power_mw,135.351
+cqw-spares,setup_slack_ns,0.027935
+cqw-spares,synth_cells,73950
+cqw-spares,timed_endpoints,82085
+cqw-spares,wire_length_um,1.36384e+06
