@@ -27,8 +27,8 @@ sign-off run r16, on commit e907325, which runs the bench, coverage and
 mutants as well as the layout checks, and of the project's own checks in
 the same run. Findings E1 to E5 take those of release 1.1's whole sign-off
 run r21, on commit 49a01c1. Findings B1 and B2 take those of run r22, and
-S1 to S5 those of run r23, which built release 2.0's layout and signed it
-off alone.
+S1 to S5 those of run r24, which built release 2.0's layout from a clean
+checkout and signed it off.
 
 2. Findings
 ===========
@@ -398,7 +398,8 @@ fix and the test or run that covers it.
      - floorplan and scan check on release 2.0's placement and final DEF
        (``make spares-ci-flow``, ``make spares-check-scan``); own check
        scan_flush on its final netlist; the spare check's chain figures.
-     - closed: 202 spare flip-flops on the eight chains of 2,345 (r23)
+     - closed: 202 spare flip-flops on the eight chains of 2,345 (r23,
+       r24)
    * - S2
      - The pins are placed from the region settings. Moving
        ``STAGING_REGION`` by 5 um to widen the first pin channel moves 624
@@ -411,7 +412,7 @@ fix and the test or run that covers it.
      - sign-off ``frozen`` (ports, pins, pin order, outline) on release
        2.0; ``make spares-views-same``; ``make spares-pins-check``.
      - closed: 0 pins differ, ``frozen`` passed and the LEF equals
-       release 1.0's pin by pin (r23)
+       release 1.0's pin by pin (r23, r24)
    * - S3
      - Dropping releases 1.0 and 1.1 from ``make signoff``, for the time
        that three whole sign-offs take, would leave an ECO never signed off
@@ -423,7 +424,10 @@ fix and the test or run that covers it.
        r21.
      - a clean-checkout ``make signoff`` of all three releases, with its
        wall time.
-     - open: not run yet
+     - open: in r24 every release was built and signed off in one clean
+       checkout, but not by one command: release 1.1's sign-off ran out of
+       memory beside release 2.0's, and ``make signoff`` now runs the
+       sign-offs one at a time (not yet run end to end)
    * - S4
      - The kit has no MUX2. A group of simple gates would need about 200
        cells to rebuild a patch like release 1.1's (4 scan flip-flops, 13
