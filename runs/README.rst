@@ -258,3 +258,16 @@ standard cells, taps and macros.
      - 0
      - 42,996
      - ``r23_release20.rst``
+   * - r24
+     - release 2.0, closure stage of two rounds
+     - clean checkout: SIGNOFF PASS of release 2.0 with its record rows,
+       own checks and views; releases 1.0 and 1.1 rebuilt byte for byte,
+       release 1.1 SIGNOFF PASS with its own checks, release bars of
+       release 2.0 passed; release 1.0's sign-off not finished
+     - +27.9 (flow: +32.1)
+     - 0
+     - 3.2
+     - 47
+     - 0
+     - 43,002
+     - ``r24_release20_signoff.rst``
