@@ -1,6 +1,6 @@
-=====================================================================
+==========================================================================
 r24: Release 2.0 Closure and the Clean-Checkout Sign-off of Three Releases
-=====================================================================
+==========================================================================
 
 1. Run
 ======
