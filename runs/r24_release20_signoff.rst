@@ -326,7 +326,14 @@ with flat timing of the routed block at 72 sampled ports.
   over (run r23, section 4); the closure stage changes no global route
   before detailed routing.
 * The own clock-tree check reads port-register spread at about half of
-  sign-off's port skew (section 5).
+  sign-off's port skew (section 5). Its ``extract`` mode extracts the
+  wires but never reads them back as SPEF, and the timer sees extracted
+  wires only that way: the same session's mean ``clk`` arrival on release
+  2.0's final layout was 348.6 ps as the check reads it, 514.7 ps with the
+  wires brought to the timer, and 514.2 ps with sign-off's SS SPEF (the
+  flow's timer, late derate). Every release's figures from that check are
+  without wires; the fix (``write_spef`` and ``read_spef`` after the
+  extraction) is not made.
 * Hold at FF is +3.2 ps at an SRAM data input of release 2.0, the least
   margin of any check.
 * The closure stage's bound on late port registers (42 ps on the flow's
