@@ -31,7 +31,8 @@ def time_run(arguments, corner, libraries):
                        CLOCK_DEF=arguments.def_file,
                        CLOCK_SDC=arguments.sdc,
                        CLOCK_PARASITICS=arguments.parasitics[0],
-                       CLOCK_PARASITICS_FILE=arguments.parasitics[1])
+                       CLOCK_PARASITICS_FILE=arguments.parasitics[1],
+                       CLOCK_SPEF=os.path.join(arguments.work, f"clock_tree_{corner}.spef"))
     log = os.path.join(arguments.work, f"clock_tree_{corner}.log")
     with open(log, "w") as stream:
         status = subprocess.run(["openroad", "-exit", "-no_splash", "-threads", str(arguments.threads), TIMER_SCRIPT],

@@ -40,6 +40,10 @@ switch $::env(CLOCK_PARASITICS) {
         }
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(CLOCK_PARASITICS_FILE)
+        # The timer sees the extracted wires only through a SPEF read back;
+        # without it every net is timed with its pins' load alone (run r24).
+        write_spef $::env(CLOCK_SPEF)
+        read_spef $::env(CLOCK_SPEF)
     }
     estimate {
         # A placed design takes the kit's wire estimate, which serves only
