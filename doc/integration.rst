@@ -118,7 +118,8 @@ The chip's clock tree should take each clock pin as a sink with the mean
 insertion delay below, so that the block's registers are clocked together
 with those of its neighbours. The port budgets of section 4.1 count from
 that mean arrival. The figures in the following table were measured by the
-project's own clock-tree check on the r16 layout, with extracted parasitics.
+project's own clock-tree check in run r25 on release 1.0's layout (that of
+run r16, byte for byte), with extracted parasitics read back as SPEF.
 Skew is the spread over every register of the clock. The last column gives
 the largest distance of a port register from the mean, which must stay
 within 5% of the period (62.5 ps on ``clk``, 125 ps on ``ctl_clk``).
@@ -133,24 +134,27 @@ within 5% of the period (62.5 ps on ``clk``, 125 ps on ``ctl_clk``).
      - Port registers from the mean, SS / FF (ps)
    * - ``clk``
      - 18,313
-     - 361.2 / 214.1
-     - 60.2 / 36.9
-     - 38.4 / 23.4
+     - 490.0 / 287.1
+     - 72.0 / 43.7
+     - 36.5 / 24.3
    * - ``ctl_clk``
      - 216
-     - 350.4 / 204.4
-     - 27.5 / 18.0
-     - 14.7 / 9.6
+     - 471.0 / 272.3
+     - 28.4 / 19.7
+     - 13.2 / 7.9
    * - ``sns_clk``
      - 63
-     - 414.8 / 237.3
-     - 8.8 / 4.6
-     - 3.6 / 2.2
+     - 492.4 / 278.8
+     - 15.1 / 9.6
+     - 9.3 / 5.0
 
 The memories' clock pins are fed from leaf buffers of the ``clk`` tree and
 are not counted among its registers. Inside the block ``ctl_clk`` reaches
-its registers 10.7 ps before ``clk`` on average at SS, which the block's own
-timing already covers.
+its registers 19.0 ps before ``clk`` on average at SS, which the block's own
+timing already covers. The same check in the same run read a mean ``clk``
+insertion at SS of 490.3 ps on release 1.1's layout and 503.0 ps on release
+2.0's, with port registers within 39.8 and 55.7 ps of the mean, and
+``ctl_clk`` 14.0 ps before and 76.9 ps after ``clk`` on average.
 
 2.2 Shift Clocking
 ------------------

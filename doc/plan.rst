@@ -1435,8 +1435,8 @@ sign-off (run r16).
      - 0.05% (0.32 mV)
    * - ``clock_tree``
      - Skew and insertion delay of each clock at SS.
-     - skew of ``clk`` at most 62.5 ps
-     - skew 60.2 ps at SS
+     - port registers of ``clk`` within 62.5 ps of its mean arrival
+     - 36.5 ps at SS (run r25, release 1.0's layout)
 
 9.4 Continuous Integration
 --------------------------
