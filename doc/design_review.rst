@@ -27,8 +27,9 @@ sign-off run r16, on commit e907325, which runs the bench, coverage and
 mutants as well as the layout checks, and of the project's own checks in
 the same run. Findings E1 to E5 take those of release 1.1's whole sign-off
 run r21, on commit 49a01c1. Findings B1 and B2 take those of run r22, and
-S1 to S5 those of run r24, which built release 2.0's layout from a clean
-checkout and signed it off.
+S1, S2, S4 and S5 those of run r24, which built release 2.0's layout from a
+clean checkout and signed it off, and S3 that of run r25, one clean-checkout
+``make signoff`` of all three releases.
 
 2. Findings
 ===========
@@ -424,10 +425,11 @@ fix and the test or run that covers it.
        r21.
      - a clean-checkout ``make signoff`` of all three releases, with its
        wall time.
-     - open: in r24 every release was built and signed off in one clean
-       checkout, but not by one command: release 1.1's sign-off ran out of
-       memory beside release 2.0's, and ``make signoff`` now runs the
-       sign-offs one at a time (not yet run end to end)
+     - closed: in r25 one ``make signoff`` from a clean checkout of commit
+       9545ed5 built the three releases and ended with each whole sign-off
+       passed, each release's own checks passed and releases 1.0 and 1.1
+       rebuilt as in run r21, in 2 h 38 min (r24 had run the same steps
+       by hand after two stops)
    * - S4
      - The kit has no MUX2. A group of simple gates would need about 200
        cells to rebuild a patch like release 1.1's (4 scan flip-flops, 13

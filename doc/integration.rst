@@ -707,11 +707,14 @@ pin shape free to change in a DEF round trip (review finding S5).
 Release 1.0 is signed off: the whole sign-off run r16 ended SIGNOFF PASS
 with an empty pending list, and the project's own checks passed in the same
 run. Release 1.1's status is given in the README, from runs r21 and r24,
-and release 2.0's, signed off, from run r24. Release 2.0's views are built
-by ``make views`` (``make spares-views``) into ``build/cqw-spares/views``;
-its LEF equals release 1.0's pin by pin, its pin order gives the tables of
+and release 2.0's, signed off, from run r24. In run r25 one clean-checkout
+``make signoff`` rebuilt the three layouts unchanged and passed each
+release's whole sign-off and own checks. Release 2.0's views are built by
+``make views`` (``make spares-views``) into ``build/cqw-spares/views``; its
+LEF equals release 1.0's pin by pin, its pin order gives the tables of
 section 4.4 exactly, and its slow model agrees with flat timing within 0.87
-ps over 72 ports (run r24). The following limitations stand beside every release.
+ps over 72 ports (run r24). The following limitations stand beside every
+release.
 
 * The SRAM macros have typical views only, so every path through them is
   an estimate at SS and FF, and every corner's model carries their typical

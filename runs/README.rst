@@ -271,3 +271,15 @@ standard cells, taps and macros.
      - 0
      - 43,002
      - ``r24_release20_signoff.rst``
+   * - r25
+     - releases 1.0, 1.1 and 2.0
+     - one clean-checkout ``make signoff``: the three layouts rebuilt
+       unchanged, SIGNOFF PASS and own checks passed for each release, in
+       2 h 38 min; own clock-tree check with extracted wires
+     - +27.9 (release 2.0)
+     - 0
+     - 3.2
+     - 47
+     - 0
+     - 43,002
+     - ``r25_make_signoff.rst``

@@ -24,7 +24,111 @@ wrote its GDS by 04:59, and its final DEF equals run r24's (sha256 begins
 followed the regression and ended at 05:01; release 1.0's final DEF equals
 run r21's (sha256 begins fb22e124).
 
-The sign-offs' results follow in this section once the run has ended.
+The three whole sign-offs then ran one at a time with ten cores each, each
+followed by its release's own checks, and the command ended at 07:23:53
+with status 0. Its wall time was 2 h 38 min 34 s (9,514 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (UTC)
+     - Result
+   * - 04:45 to 05:03, builds side by side
+     - regression 720 of 720 (344 s); release 2.0 to GDS with eight
+       threads by 04:58; releases 1.0 and 1.1 with six by 05:03
+   * - 05:03 to 05:55, release 2.0
+     - ``SIGNOFF PASS cqw-spares: 32 passed; not applicable: antenna,
+       levels``, ``frozen`` 4 of 4, ``record`` 19 of 19 against the rows
+       that run r24 wrote; own checks 0 of 7 failed, the spare check
+       included (101 groups, 4,949 spares, 202 flip-flops on the chains,
+       worst reach 24.56 um)
+   * - 05:55 to 06:40, release 1.1
+     - ``SIGNOFF PASS cqw-hysteresis: 31 passed; not applicable: antenna,
+       rebuilt, levels``, ``frozen`` 6 of 6, ``goals`` 7 of 7, ``record``
+       19 of 19; own checks 0 of 6 failed
+   * - 06:40 to 07:24, release 1.0
+     - ``SIGNOFF PASS cqw: 30 passed; not applicable: frozen, antenna,
+       levels, faults``, ``record`` 19 of 19; own checks 0 of 6 failed;
+       ``released-layouts-check``: both final DEFs equal run r21's
+
+From the summary that ``make signoff`` printed at its end, without the
+sign-offs' per-check lines (lines over 110 characters cut)::
+
+   720 passed, 0 failed
+   SIGNOFF PASS cqw-spares: 32 passed; not applicable: antenna, levels
+   PASS utilization: 52.9% (target 52% +- 3) in build/cqw-spares/5_place.def
+   PASS vt_share: SLVT 2.2% of 123505 cells (at most 25%) in build/cqw-spares/8_final.def
+   PASS sensor_drop: VDD_SENSOR 0.05% (0.32 mV) of 0.63 V (at most 2%) in build/signoff/cqw-spares/ir
+   PASS clock_tree: 0 of 6 clock and corner pairs off the port-register limit, parasitics extracted with /opt/...
+   PASS scan_flush: 8 of 8 chains flush, 18760 of 18760 scan flip-flops on chains, in build/cqw-spares/8_final.v
+   PASS reset_xcheck: 0 unknown control outputs over 4 resets, 16 outputs checked, in build/cqw-spares/8_final.v
+   PASS spares: 101 groups, 4949 spares and 717 tie cells, 202 flip-flops (clk 163, ctl_clk 39), worst reach 2...
+   own-checks: 0 of 7 failed
+   SIGNOFF PASS cqw-hysteresis: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS utilization: 52.5% (target 52% +- 3) in build/cqw/5_place.def
+   PASS vt_share: SLVT 2.7% of 123456 cells (at most 25%) in build/cqw-hysteresis/9_eco.def
+   PASS sensor_drop: VDD_SENSOR 0.05% (0.32 mV) of 0.63 V (at most 2%) in build/signoff/cqw-hysteresis/ir
+   PASS clock_tree: 0 of 6 clock and corner pairs off the port-register limit, parasitics extracted with /opt/...
+   PASS scan_flush: 8 of 8 chains flush, 18558 of 18558 scan flip-flops on chains, in build/cqw-hysteresis/9_e...
+   PASS reset_xcheck: 0 unknown control outputs over 4 resets, 16 outputs checked, in build/cqw-hysteresis/9_e...
+   own-checks: 0 of 6 failed
+   SIGNOFF PASS cqw: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS utilization: 52.5% (target 52% +- 3) in build/cqw/5_place.def
+   PASS vt_share: SLVT 2.7% of 123408 cells (at most 25%) in build/cqw/8_final.def
+   PASS sensor_drop: VDD_SENSOR 0.05% (0.32 mV) of 0.63 V (at most 2%) in build/signoff/cqw/ir
+   PASS clock_tree: 0 of 6 clock and corner pairs off the port-register limit, parasitics extracted with /opt/...
+   PASS scan_flush: 8 of 8 chains flush, 18554 of 18554 scan flip-flops on chains, in build/cqw/8_final.v
+   PASS reset_xcheck: 0 unknown control outputs over 4 resets, 16 outputs checked, in build/cqw/8_final.v
+   own-checks: 0 of 6 failed
+   build/cqw/8_final.def: OK
+   build/cqw-hysteresis/9_eco.def: OK
+   released-layouts-check: releases 1.0 and 1.1 rebuilt as in run r21
+
+Sign-off's figures, in ps unless a unit is given (hold is the lesser of
+``func`` and ``shift``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+     - Port skew
+     - Clock skew
+     - Clock slew
+     - IR drop
+     - Power
+   * - 2.0
+     - +27.9 / +201.6 / +287.6
+     - +20.9 / +9.3 / +3.2
+     - 57.0
+     - 97.3
+     - 54.2
+     - 1.53%
+     - 135.4 mW
+   * - 1.1
+     - +33.0 / +200.7 / +288.6
+     - +23.6 / +14.9 / +8.3
+     - 38.3
+     - 57.5
+     - 41.7
+     - 1.53%
+     - 135.6 mW
+   * - 1.0
+     - +30.1 / +200.8 / +289.0
+     - +23.6 / +14.9 / +8.3
+     - 34.9
+     - 54.7
+     - 41.7
+     - 1.53%
+     - 135.6 mW
+
+Each release's figures equal those of its recorded run (r24, r21 and r16).
+No process ran out of memory; of the samples taken, the largest read 28
+GB in use of 47, during release 2.0's sign-off. Each sign-off took 35 to 39
+minutes and its own checks 7 to 10 more (the reports were written at
+05:44, 06:33 and 07:15); while the own checks ran, three threads were busy
+and the other cores idle, 26 of the 158 minutes in all.
 
 3. Own Clock-Tree Check With Extracted Wires
 ============================================
@@ -100,3 +204,25 @@ bad case runs in the ``estimate`` mode, which the change does not touch.
 
 The own checks inside the ``make signoff`` of section 2 ran the check of
 commit 9545ed5, without wires.
+
+4. Release Bars of Release 2.0
+==============================
+
+After the run of section 2, ``signoff run signoff/cqw-spares.toml --release
+--out build/signoff/cqw-spares-release -j 12`` started at 07:31 UTC in the
+same checkout, on the same layout; its result follows once it has ended.
+
+5. Open Items
+=============
+
+* Review finding B2 (a reset held for fewer than four edges) stays open in
+  every release, release 2.0 included. Its planned fix, a flip-flop beside
+  each port gate, needs a flip-flop with an asynchronous input, which the
+  spare groups do not hold (their flip-flops are the design's scan kind, with
+  no asynchronous reset), so it cannot be made in the metal layers of
+  release 2.0 and waits for new base layers.
+* Global routing of release 2.0 still ends with 47 gcell edges one track
+  over their adjusted capacity at the staging pin channels (run r23,
+  section 4).
+* ``make signoff`` leaves most cores idle while each release's own checks
+  run (26 of its 158 minutes).
