@@ -275,7 +275,8 @@ standard cells, taps and macros.
      - releases 1.0, 1.1 and 2.0
      - one clean-checkout ``make signoff``: the three layouts rebuilt
        unchanged, SIGNOFF PASS and own checks passed for each release, in
-       2 h 38 min; own clock-tree check with extracted wires
+       2 h 38 min; own clock-tree check with extracted wires; release
+       bars of release 2.0 passed on the rebuilt layouts
      - +27.9 (release 2.0)
      - 0
      - 3.2

@@ -210,7 +210,34 @@ commit 9545ed5, without wires.
 
 After the run of section 2, ``signoff run signoff/cqw-spares.toml --release
 --out build/signoff/cqw-spares-release -j 12`` started at 07:31 UTC in the
-same checkout, on the same layout; its result follows once it has ended.
+same checkout, on the same layout. The machine shut down before it ended,
+and with it went every build of section 2; that run has no result.
+
+The release bars then ran again on layouts rebuilt from a clean checkout of
+commit 965de6c (the commit that added this record's first part; it changed
+the own clock-tree check and documents, not the flow). With
+``make spares-src build/cqw-spares/8_final.gds build/cqw-spares/8_final.v
+THREADS=8`` (09:19 to 09:33 UTC) and ``make build/cqw/8_final.gds
+build/cqw/8_final.v eco-src build/cqw-hysteresis/9_eco.gds
+build/cqw-hysteresis/9_eco.v THREADS=6`` (09:37 to 09:50), the three final
+DEFs came out equal to those of section 2 (sha256 beginning 2b31ce9d,
+fb22e124 and 06a09fb7). The same command ran from 09:50:42 to 10:29:43 UTC
+(39 min) and ended with status 0; its summary, without the per-check
+lines::
+
+   PASS  frozen       4 of 4 items passed, 483 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 109 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... setup_slack_ns=0.027935 hold_slack_ns=0.003241 timed_endpoints=82085 ...
+   SIGNOFF PASS cqw-spares: 32 passed; not applicable: antenna, levels
+
+Its setup and hold slack equal those of section 2 (+27.9 and +3.2 ps) and
+its ``record`` check is within tolerance of the rows that run r24 wrote.
+A first start of the same command, before release 1.1's layout had been
+rebuilt, reported ``frozen`` in error (its start, release
+1.1's final DEF, did not exist yet) and was stopped; the release bars
+need all three layouts, as ``make signoff`` builds them.
 
 5. Open Items
 =============
