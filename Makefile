@@ -312,9 +312,9 @@ VIEW_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
 
 .PHONY: views-compare
 
-# Release 1.0's views here, release 1.1's in flow/hysteresis.mk and release
-# 2.0's in flow/spares.mk
-views: $(VIEWS_DIR)/README.txt eco-views eco-views-same spares-views spares-views-same
+# Release 1.0's views here, release 1.1's in flow/hysteresis.mk, release
+# 2.0's in flow/spares.mk and release 2.1's in flow/command.mk
+views: $(VIEWS_DIR)/README.txt eco-views eco-views-same spares-views spares-views-same command-views command-views-same
 
 $(VIEWS_DIR)/$(TOP).gds: $(BUILD_DIR)/8_final.gds
 	@mkdir -p $(@D)
@@ -359,7 +359,7 @@ $(VIEWS_DIR)/README.txt: $(VIEW_FILES) scripts/views_readme.py
 
 # The slow model's port arcs against flat timing of the routed block at SS,
 # with the model's own constraints and the slow parasitics
-views-compare: eco-views-compare spares-views-compare
+views-compare: eco-views-compare spares-views-compare command-views-compare
 views-compare: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_slow.spef flow/views.tcl scripts/compare_liberty.py
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call run_layout,flow/views.tcl,$(BUILD_DIR)/8_final.odb,$(LOGS)/views_compare.log,VIEW_STEP=compare COMPARE_PORTS=$(COMPARE_PORTS))
@@ -528,3 +528,9 @@ include flow/hysteresis.mk
 # ----------------------------------------------------------------------------
 
 include flow/spares.mk
+
+# ----------------------------------------------------------------------------
+# Release 2.1
+# ----------------------------------------------------------------------------
+
+include flow/command.mk

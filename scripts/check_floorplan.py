@@ -524,7 +524,7 @@ def check_scan(report, design, masters):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--stage", choices=("place", "global", "case", "scan"), default="place")
+    parser.add_argument("--stage", choices=("place", "global", "case", "scan", "final"), default="place")
     parser.add_argument("def_file")
     arguments = parser.parse_args()
 
@@ -543,7 +543,9 @@ def main():
     check_layers(report)
     if arguments.stage != "case":
         core = core_box(design)
-        check_utilization(report, design, masters, core)
+        # Utilization is the placement's figure, so a routed layout skips it.
+        if arguments.stage != "final":
+            check_utilization(report, design, masters, core)
         origin, pitch = design["tracks"][("M4", "Y")]
         check_macros(report, design, masters, core, (origin / design["dbu"], pitch / design["dbu"]))
         check_pins(report, design, core)

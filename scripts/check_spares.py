@@ -6,6 +6,7 @@
 
 import argparse
 import collections
+import json
 import os
 import sys
 
@@ -14,7 +15,7 @@ import numpy
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import read_lefs  # noqa: E402
 from design_files import ParseError  # noqa: E402
-from spare_plan import (FLAVOUR, Netlist, box, centre, logic_cells, pairs, reach, read_def,  # noqa: E402
+from spare_plan import (FLAVOUR, Netlist, box, centre, is_spare, logic_cells, pairs, reach, read_def,  # noqa: E402
                         spare_groups, spare_master)
 
 
@@ -61,19 +62,25 @@ def trace_chains(design, netlist, count, scan_cell, lockup, out_gate):
     return chains, faults
 
 
-def isolation_faults(design, netlist, masters, groups, scan_cell):
-    """Spare pins that reach logic, or inputs held by no tie cell of their own group."""
+def isolation_faults(design, netlist, masters, groups, scan_cell, used=None):
+    """Spare pins that reach logic, or inputs held by no tie cell of their own group.
+    Spares that a metal fix has put to use are left out, and the gates that it
+    swept may sit on their tie cells."""
+    used = used or {"spares_used": {}, "gates_tied": {}}
     faults = []
     for number, members in groups.items():
         ties = {name for name in members if spare_master(name) == "tie"}
         for name in members:
+            if name in used["spares_used"]:
+                continue
             master = masters[design["components"][name][0]]
             for pin, direction in sorted(master["direction"].items()):
                 if master["use"].get(pin, "SIGNAL") != "SIGNAL":
                     continue
                 net = netlist.pin_net.get((name, pin))
                 if name in ties:
-                    strangers = [c for c, _ in netlist.loads.get(net, []) if c not in members]
+                    strangers = [c for c, _ in netlist.loads.get(net, [])
+                                 if c not in members and used["gates_tied"].get(c) != name]
                     if strangers:
                         faults.append(f"{name}/{pin} drives {strangers[0]}, outside group {number:03d}")
                     continue
@@ -102,6 +109,7 @@ def main():
     parser.add_argument("--lockup-cell", required=True)
     parser.add_argument("--scan-out-gate", required=True)
     parser.add_argument("--keep-out", nargs=2, metavar=("INSTANCE", "UM"), required=True)
+    parser.add_argument("--used", help="spares used and gates tied by a metal fix (JSON of spare_patch.py)")
     parser.add_argument("def_file", help="final DEF")
     arguments = parser.parse_args()
 
@@ -172,8 +180,34 @@ def measure(arguments):
         if name not in on_chain:
             faults.append(f"{name} is on no scan chain")
 
+    # Spares put to use by a metal fix: each must have left its tie cells.
+    used = None
+    if arguments.used:
+        used = json.load(open(arguments.used))
+        for name in used["spares_used"]:
+            if name not in design["components"]:
+                faults.append(f"used spare {name} is not in the layout")
+                continue
+            view = masters[design["components"][name][0]]
+            pins = [pin for pin, direction in view["direction"].items()
+                    if direction == "INPUT" and view["use"].get(pin, "SIGNAL") == "SIGNAL"]
+            if spare_master(name) + FLAVOUR == arguments.scan_cell:
+                pins = ["D"]
+            for pin in pins:
+                source = netlist.driver.get(netlist.pin_net.get((name, pin)), ("",))[0]
+                if is_spare(source) and spare_master(source) == "tie":
+                    faults.append(f"used spare {name} still has {pin} on a tie cell")
+                    break
+        for gate, tie in used["gates_tied"].items():
+            view = masters[design["components"][gate][0]]
+            for pin, direction in view["direction"].items():
+                if direction == "INPUT" and view["use"].get(pin, "SIGNAL") == "SIGNAL":
+                    source = netlist.driver.get(netlist.pin_net.get((gate, pin)), (None,))[0]
+                    if source != tie:
+                        faults.append(f"swept gate {gate}/{pin} is not on tie cell {tie}")
+
     # Isolation and keep-out
-    faults += isolation_faults(design, netlist, masters, groups, arguments.scan_cell)
+    faults += isolation_faults(design, netlist, masters, groups, arguments.scan_cell, used)
     sensor, halo = arguments.keep_out[0], float(arguments.keep_out[1])
     if sensor not in design["components"]:
         raise ParseError(f"no instance {sensor}")
@@ -186,6 +220,16 @@ def measure(arguments):
                 faults.append(f"{name} lies in the keep-out of {sensor}")
 
     spares = sum(count for base, count in by_type.items() if base != "tie")
+    left_lines = []
+    if used:
+        taken = collections.Counter(spare_master(name) for name in used["spares_used"])
+        whole = [number for number in numbers if not set(groups[number]) & set(used["spares_used"])]
+        left_distance, _ = reach(points, [complete[number] for number in whole])
+        left_lines = [f"  spares used: {len(used['spares_used'])} ("
+                      + ", ".join(f"{base} {count}" for base, count in sorted(taken.items()))
+                      + f"), {spares - len(used['spares_used'])} left; swept gates tied: {len(used['gates_tied'])}",
+                      f"  groups left whole: {len(whole)} of {len(groups)}, worst reach to one "
+                      f"{float(numpy.max(left_distance)):.2f} um"]
     summary = (f"{len(groups)} groups, {spares} spares and {by_type['tie']} tie cells, {len(flops)} flip-flops "
                f"({', '.join(f'{clock} {count}' for clock, count in sorted(by_clock.items()))}), "
                f"worst reach {distance[worst]:.2f} um (at most {arguments.reach:g})")
@@ -193,7 +237,7 @@ def measure(arguments):
         verdict = f"FAIL spares: {faults[0]}" + (f" and {len(faults) - 1} more faults" if len(faults) > 1 else "")
     else:
         verdict = f"PASS spares: {summary}, every spare flip-flop on a chain, no spare pin on logic"
-    lines = [verdict, f"  {summary}", f"  worst reach at {where}"]
+    lines = [verdict, f"  {summary}", f"  worst reach at {where}"] + left_lines
     lines.append("  spares by type: " + ", ".join(f"{base} {count}" for base, count in sorted(by_type.items())))
     lines.append("  spare flip-flops by chain: " + ", ".join(
         f"{index} {sum(1 for name in members if name in flops)}" for index, members in enumerate(chains)))

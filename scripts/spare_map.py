@@ -81,8 +81,10 @@ def main():
     parser.add_argument("--patch-tcl", required=True, help="the patch's script, for its connections")
     parser.add_argument("--released", required=True, help="netlist that the patch's net names come from")
     parser.add_argument("--reach", type=float, required=True, help="um from the control unit's region")
-    parser.add_argument("--control", nargs=2, metavar=("PATTERN", "CLOCK"), required=True)
+    parser.add_argument("--control", nargs=2, metavar=("PATTERNS", "CLOCK"), required=True,
+                        help="cells of the region, glob patterns with commas between them, and their clock")
     parser.add_argument("--scan-cell", required=True)
+    parser.add_argument("--output", help="written: each patch cell's spare, as JSON")
     parser.add_argument("def_file", help="DEF with spare cells")
     arguments = parser.parse_args()
 
@@ -94,6 +96,15 @@ def main():
     for line in lines:
         print(line)
     return 0 if passed else 1
+
+
+def write_mapping(path, mapped, cells):
+    with open(path, "w") as out:
+        json.dump({"generator": "scripts/spare_map.py",
+                   "cells": {cell: {"master": cells[cell], "spare": name, "x_um": round(place[0], 3),
+                                    "y_um": round(place[1], 3)}
+                             for cell, (name, place) in sorted(mapped.items())}}, out, indent=2)
+        out.write("\n")
 
 
 def mapping(arguments):
@@ -112,7 +123,8 @@ def mapping(arguments):
     # Region and the spares near it
     pattern, clock = arguments.control
     names = {plain(name): name for name in design["components"]}
-    control = [name for name in logic_cells(design, masters) if fnmatch.fnmatchcase(plain(name), pattern)]
+    control = [name for name in logic_cells(design, masters)
+               if any(fnmatch.fnmatchcase(plain(name), part) for part in pattern.split(","))]
     region = control_region([centre(design, masters, name) for name in control])
     if region is None:
         raise ParseError(f"no placed cell matches {pattern}")
@@ -165,7 +177,7 @@ def mapping(arguments):
             need = sum(1 for master in cells.values() if master == cells[cell])
             have = need - sum(1 for c in cells if c not in mapped and cells[c] == cells[cell])
             return [f"FAIL spare_map: no spare {cells[cell]} left for {cell} ({need} needed, {have} near the "
-                    f"control unit)"], False
+                    f"{pattern} region)"], False
         best = min(options, key=lambda option: (math.dist(option[1], target), option[0]))
         options.remove(best)
         mapped[cell] = best
@@ -184,9 +196,11 @@ def mapping(arguments):
     joined = max(spans[False], default=(0.0, "none", 0))
     farthest = max(box_distance(place, region) for _, place in mapped.values())
 
-    lines = [f"PASS spare_map: {len(cells)} patch cells on spares within {arguments.reach:g} um of the control "
-             f"unit, longest new net {own[1]} at {own[0]:.1f} um, longest join {joined[1]} at {joined[0]:.1f} um",
-             f"  control unit region ({region[0]:.1f}, {region[1]:.1f}) to ({region[2]:.1f}, {region[3]:.1f}) um, "
+    if arguments.output:
+        write_mapping(arguments.output, mapped, cells)
+    lines = [f"PASS spare_map: {len(cells)} patch cells on spares within {arguments.reach:g} um of the {pattern} "
+             f"region, longest new net {own[1]} at {own[0]:.1f} um, longest join {joined[1]} at {joined[0]:.1f} um",
+             f"  {pattern} region ({region[0]:.1f}, {region[1]:.1f}) to ({region[2]:.1f}, {region[3]:.1f}) um, "
              f"10th to 90th percentile of the {len(control)} {pattern} cells; no master substitution",
              f"  {len(released)} released nets joined, {len(behind)} of them behind a named register; "
              f"farthest spare taken {farthest:.1f} um from the region",
