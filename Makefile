@@ -30,11 +30,27 @@ FORCE:
 
 # A stage runs again only when the content of its inputs or the values of
 # its settings change. Each stamp holds their sums and is rewritten only
-# when these differ.
+# when these differ, through a temporary file of its own, since builds side
+# by side check the same stamps.
 define update_stamp
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sums=$$(mktemp $@.XXXXXX); { sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $$sums; \
+	if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
+endef
+
+# $(call patched_copy,FOLDER,PATCHES): a fresh copy of the released files
+# with the patches applied in order, kept only when its content changes.
+# Builds side by side copy the same sources, so each copy holds a lock and
+# each stamp is written through a file of its own.
+define patched_copy
+	@mkdir -p $(1)/stamps
+	flock $(1)/stamps/copy.lock bash -c ' \
+		set -e; rm -rf $(1)/src.new; mkdir -p $(1)/src.new; cp -r $(ECO_TREE) $(1)/src.new/; \
+		for patch in $(2); do patch -p1 --quiet --no-backup-if-mismatch -d $(1)/src.new < $$patch; done; \
+		if [ -d $(1)/src ] && diff -r -q $(1)/src $(1)/src.new > /dev/null; then rm -rf $(1)/src.new; \
+		else rm -rf $(1)/src && mv $(1)/src.new $(1)/src; fi'
+	@sums=$$(mktemp $@.XXXXXX); ( cd $(1)/src && find . -type f | sort | xargs sha256sum ) > $$sums; \
+	if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
 endef
 
 FLOOR_SETTINGS = $(CORE_WIDTH) $(CORE_MARGIN) $(REGION_WIDTH) $(STAGING_REGION) $(SENSOR_REGION) \
@@ -242,39 +258,58 @@ SIGNOFF_OUT ?= build/signoff/cqw
 SIGNOFF_ARGS ?=
 
 # Every release is built and signed off with its own checks, whatever the
-# others' verdicts. The builds run side by side: release 2.0 beside the seed
-# regression and releases 1.0 and 1.1, which follow one another because
-# release 1.1's ECO starts from release 1.0's layout. The whole sign-offs
-# then run one at a time, release 2.0, 1.1 and 1.0, each with SIGNOFF_JOBS
-# cores: two side by side, with an own check beside them, ran out of the
-# machine's 47 GB and the kernel stopped one (run r24).
-.PHONY: signoff-release signoff-builds signoff-released-build
+# others' verdicts. The builds run side by side: release 2.0, then release
+# 2.1's metal ECO on its database, beside the seed regression and releases
+# 1.0 and 1.1, which follow one another because release 1.1's ECO starts
+# from release 1.0's layout. The whole sign-offs then run one at a time,
+# releases 2.1, 2.0, 1.1 and 1.0, each with SIGNOFF_JOBS cores: two side by
+# side, with an own check beside them, ran out of the machine's 47 GB and
+# the kernel stopped one (run r24). Each release's own checks start beside
+# the next release's sign-off, with three threads.
+.PHONY: signoff-release signoff-builds signoff-released-build signoff-layouts-check
 
 # Each side keeps the thread count that its layouts were built with, since a
-# layout repeats exactly only at a fixed count: release 2.0 eight (runs r23
-# and r24), releases 1.0 and 1.1 the flow's default of six (run r21).
+# layout repeats exactly only at a fixed count: releases 2.0 and 2.1 eight
+# (runs r23, r24 and r28), releases 1.0 and 1.1 the flow's default of six
+# (run r21).
 SPARES_THREADS   = 8
 RELEASED_THREADS = 6
 SIGNOFF_JOBS     = 10
+
+# Release NAME's sign-off alone is signoff-NAME with SKIP_OWN_CHECKS=1, and
+# its own checks NAME-own-checks.
+SIGNOFF_RELEASES = command:command spares:spares hysteresis:eco release:
 
 signoff:
 	@mkdir -p build/signoff
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-builds || status=1; \
-	for release in signoff-spares signoff-hysteresis signoff-release; do \
-		$(MAKE) --no-print-directory $$release THREADS=$(SIGNOFF_JOBS) > build/signoff/$$release.log 2>&1 || status=1; \
+	checks=""; \
+	for item in $(SIGNOFF_RELEASES); do \
+		release=$${item%%:*}; own=$${item#*:}; \
+		$(MAKE) --no-print-directory signoff-$$release THREADS=$(SIGNOFF_JOBS) SKIP_OWN_CHECKS=1 \
+			> build/signoff/signoff-$$release.log 2>&1 || status=1; \
+		$(MAKE) --no-print-directory $${own:+$$own-}own-checks > build/signoff/own-$$release.log 2>&1 & \
+		checks="$$checks $$!"; \
 	done; \
-	$(MAKE) --no-print-directory released-layouts-check > build/signoff/released-layouts-check.log 2>&1 || status=1; \
-	grep -h -E '^(SIGNOFF|PASS|FAIL) |^own-checks:|^released-layouts-check:|^[0-9]+ passed, [0-9]+ failed$$|: OK$$|FAILED' \
-		build/signoff/regress.log build/signoff/signoff-spares.log build/signoff/signoff-hysteresis.log \
-		build/signoff/signoff-release.log build/signoff/released-layouts-check.log; \
+	for check in $$checks; do wait $$check || status=1; done; \
+	$(MAKE) --no-print-directory signoff-layouts-check > build/signoff/released-layouts-check.log 2>&1 || status=1; \
+	for release in command spares hysteresis release; do \
+		grep -h -E '^SIGNOFF ' build/signoff/signoff-$$release.log; \
+		grep -h -E '^(PASS|FAIL) |^own-checks:' build/signoff/own-$$release.log; \
+	done; \
+	grep -h -E '^[0-9]+ passed, [0-9]+ failed$$|^released-layouts-check:|: OK$$|FAILED' \
+		build/signoff/regress.log build/signoff/released-layouts-check.log; \
 	exit $$status
 
 signoff-builds:
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory spares-src $(SPARES_DIR)/8_final.gds $(SPARES_DIR)/8_final.v \
-		THREADS=$(SPARES_THREADS) > build/signoff/build20.log 2>&1 & \
+	$(MAKE) --no-print-directory eco-src spares-src command-src > build/signoff/sources.log 2>&1 || status=1; \
+	{ $(MAKE) --no-print-directory $(SPARES_DIR)/8_final.gds $(SPARES_DIR)/8_final.v \
+		THREADS=$(SPARES_THREADS) > build/signoff/build20.log 2>&1 && \
+	  $(MAKE) --no-print-directory $(COMMAND_DIR)/9_eco.gds $(COMMAND_DIR)/9_eco.v \
+		THREADS=$(SPARES_THREADS) > build/signoff/build21.log 2>&1; } & \
 	spares=$$!; \
 	$(MAKE) --no-print-directory signoff-released-build THREADS=$(RELEASED_THREADS) || status=1; \
 	wait $$spares || status=1; \
@@ -287,10 +322,15 @@ signoff-released-build:
 		$(ECO_DIR)/9_eco.v > build/signoff/build1x.log 2>&1 || status=1; \
 	exit $$status
 
+# Releases 1.0, 1.1 and 2.0 must rebuild exactly as signed off.
+signoff-layouts-check: released-layouts-check spares-layout-check
+
+SKIP_OWN_CHECKS ?= 0
+
 signoff-release: $(BUILD_DIR)/8_final.gds $(BUILD_DIR)/8_final.v
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS); \
 	verdict=$$?; \
-	$(MAKE) own-checks; \
+	[ $(SKIP_OWN_CHECKS) -eq 1 ] || $(MAKE) own-checks; \
 	checks=$$?; \
 	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 

@@ -24,23 +24,6 @@ COMMAND_BASE_PATCHES = $(SPARES_PATCHES) eco/command/tb.patch
 # Patched copies of the sources
 # ----------------------------------------------------------------------------
 
-# $(call patched_copy,FOLDER,PATCHES): a fresh copy of the released files
-# with the patches applied in order, kept only when its content changes
-define patched_copy
-	@mkdir -p $(1)/stamps
-	rm -rf $(1)/src.new
-	mkdir -p $(1)/src.new
-	cp -r $(ECO_TREE) $(1)/src.new/
-	for patch in $(2); do patch -p1 --quiet --no-backup-if-mismatch -d $(1)/src.new < $$patch || exit 1; done
-	if [ -d $(1)/src ] && diff -r -q $(1)/src $(1)/src.new > /dev/null; then \
-		rm -rf $(1)/src.new; \
-	else \
-		rm -rf $(1)/src && mv $(1)/src.new $(1)/src; \
-	fi
-	@{ cd $(1)/src && find . -type f | sort | xargs sha256sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
-
 command-src: $(COMMAND_DIR)/stamps/src
 
 $(COMMAND_DIR)/stamps/src: $(wildcard rtl/*.sv tb/*.sv model/*) $(COMMAND_PATCHES) FORCE
@@ -83,23 +66,32 @@ $(COMMAND_DIR)/1_synth.v: $(COMMAND_DIR)/stamps/synth
 # ----------------------------------------------------------------------------
 
 # The patch is derived against release 2.0's final netlist, and each cell
-# takes a free spare of its own type near the register unit, whose clock
-# the new register needs.
+# takes the free spare of its own type nearest to the cells it joins, in
+# the register, release and order units, whose clock the new register
+# needs.
 COMMAND_START   = $(SPARES_DIR)/8_final
 COMMAND_ANCHOR  = u_regs.crsp_valid$$_DFFE_PP_
-COMMAND_REGION  = u_regs.* clk
+COMMAND_REGION  = u_regs.*,u_release.*,u_order.* clk
 COMMAND_PREFIX  = eco_command
 COMMAND_SPARES  = spare_g*
 
+# Erratum B4's fix holds the issue enable while a queue command is pending.
+# It is joined where the enable enters its last gate (_130407_, the OA21
+# whose B input is the complement of read1_valid), gated with the
+# complement of command_pending (_018139_, the QN of its flip-flop), so no
+# register's driver is rebuilt (run r27).
+COMMAND_JOIN    = _130407_/B=AND2x2_ASAP7_75t_L:_018139_
+
 $(COMMAND_DIR)/stamps/patch: $(COMMAND_DIR)/1_synth.v $(COMMAND_START).v $(COMMAND_START).def scripts/eco_patch.py FORCE
-	$(call update_stamp,$(COMMAND_ANCHOR) $(COMMAND_SPARES) $(ECO_INVERTER) $(COMMAND_PREFIX) $(ECO_HOLD) $(SCAN_CELL))
+	$(call update_stamp,$(COMMAND_ANCHOR) $(COMMAND_SPARES) $(COMMAND_JOIN) $(ECO_INVERTER) $(COMMAND_PREFIX) $(ECO_HOLD) \
+		$(SCAN_CELL))
 
 $(COMMAND_DIR)/eco/patch.tcl: $(COMMAND_DIR)/stamps/patch
 	@mkdir -p $(@D)
 	python3 scripts/eco_patch.py --released $(COMMAND_START).v --new $(COMMAND_DIR)/1_synth.v --def $(COMMAND_START).def \
 		--liberty $(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS) --hold $(ECO_HOLD) --scan-flop $(SCAN_CELL) \
 		--inverter $(ECO_INVERTER) --prefix $(COMMAND_PREFIX) --anchor '$(COMMAND_ANCHOR)' --spares '$(COMMAND_SPARES)' \
-		--tcl $@ --summary $(COMMAND_DIR)/eco/patch.json --proof-dir $(COMMAND_DIR)/eco/proof
+		--join '$(COMMAND_JOIN)' --tcl $@ --summary $(COMMAND_DIR)/eco/patch.json --proof-dir $(COMMAND_DIR)/eco/proof
 
 command-patch: $(COMMAND_DIR)/eco/patch.tcl
 
@@ -167,8 +159,10 @@ $(COMMAND_DIR)/9_eco.gds: $(COMMAND_DIR)/stamps/gds
 		--output $@ > $(COMMAND_DIR)/logs/9_eco_gds.log 2>&1 || { tail -20 $(COMMAND_DIR)/logs/9_eco_gds.log; exit 1; }
 
 # The ECO netlist against the patched RTL, and the chains of its DEF
+# The ECO netlist is release 2.0's with a few cells rewired, so release
+# 2.0's synthesis stages guide the search.
 command-equiv: $(COMMAND_DIR)/9_eco.v
-	RTL_SOURCES="$(COMMAND_RTL)" BUILD_DIR=$(COMMAND_DIR) $(call run_equiv,$(COMMAND_DIR)/9_eco.v,$(COMMAND_DIR)/equiv)
+	RTL_SOURCES="$(COMMAND_RTL)" BUILD_DIR=$(SPARES_DIR) $(call run_equiv,$(COMMAND_DIR)/9_eco.v,$(COMMAND_DIR)/equiv)
 
 command-check-scan: $(COMMAND_DIR)/9_eco.def
 	python3 scripts/check_floorplan.py --stage scan $(COMMAND_DIR)/9_eco.def
@@ -177,17 +171,14 @@ command-check-scan: $(COMMAND_DIR)/9_eco.def
 # Trial of erratum B4's fix
 # ----------------------------------------------------------------------------
 
-# Release 2.0's function with the trial fix of a queue command's wait
-# alone, derived and mapped dry like the shipped patch, near the release and
-# order units that it changes. The derivation copies the driver of every
-# register whose next state changes. The join form instead gates the
-# issue enable where it enters its last gate (_130407_, the OA21 whose B
-# input is the complement of read1_valid) with the complement of
-# command_pending (_018139_, the QN of its flip-flop); its derivation
-# checks that this leaves no register to rebuild.
+# Release 2.0's function with the fix of a queue command's wait alone,
+# derived and mapped dry in two forms near the release and order units
+# that it changes: the derivation that copies the driver of every register
+# whose next state changes, and the join of COMMAND_JOIN, whose derivation
+# checks that it leaves no register to rebuild.
 TRIAL_DIR     = build/cqw-command-trial
-TRIAL_PATCHES = $(SPARES_PATCHES) $(sort $(wildcard eco/command-trial/*.patch))
-TRIAL_JOIN    = _130407_/B=AND2x2_ASAP7_75t_L:_018139_
+TRIAL_PATCHES = $(SPARES_PATCHES) eco/command/rtl_issue.patch
+TRIAL_JOIN    = $(COMMAND_JOIN)
 TRIAL_RTL    := $(addprefix $(TRIAL_DIR)/src/,$(RTL_SOURCES))
 TRIAL_REGION  = u_release.*,u_order.* clk
 TRIAL_ANCHOR  = u_release.command_pending$$_DFFE_PP_
@@ -259,8 +250,9 @@ own-floorplan-command: $(COMMAND_DIR)/9_eco.def
 
 # Every chain holds the same flip-flops in the same order as release 2.0's.
 own-chains-command: $(COMMAND_DIR)/9_eco.def $(COMMAND_START).def scripts/compare_chains.py
-	python3 scripts/compare_chains.py --chains $(SCAN_CHAINS) --scan-cell $(SCAN_CELL) --lockup-cell $(LOCKUP_CELL) \
-		--scan-out-gate $(firstword $(SCAN_OUT_GATE)) --lef $(CELL_LEFS) $(MACRO_LEFS) $(COMMAND_START).def $(COMMAND_DIR)/9_eco.def
+	python3 scripts/compare_chains.py $(COMMAND_START).def $(COMMAND_DIR)/9_eco.def --chains $(SCAN_CHAINS) \
+		--scan-cell $(SCAN_CELL) --lockup-cell $(LOCKUP_CELL) --scan-out-gate $(firstword $(SCAN_OUT_GATE)) \
+		--lef $(CELL_LEFS) $(MACRO_LEFS)
 
 COMMAND_OWN_CHECKS = $(OWN_CHECKS) own-spares-command own-floorplan-command own-chains-command
 
@@ -271,14 +263,18 @@ command-own-checks:
 		OWN_CHECKS="$(COMMAND_OWN_CHECKS)"
 
 # The spare check must fail on a used spare left on its tie cell, and the
-# chain comparison on a chain with two flip-flops swapped.
-command-spares-check-bad: $(COMMAND_DIR)/9_eco.def
+# chain comparison on release 1.0's chains, which hold no spares.
+command-spares-check-bad: $(COMMAND_DIR)/9_eco.def $(BUILD_DIR)/8_final.def
 	@mkdir -p $(COMMAND_DIR)/bad
 	python3 -c 'import json, sys; used = json.load(open(sys.argv[1])); used["spares_used"]["spare_g010_AO32x1_0"] = "none"; json.dump(used, open(sys.argv[2], "w"))' \
 		$(COMMAND_DIR)/eco/spare_patch.json $(COMMAND_DIR)/bad/spares_unused.json
 	! $(check_spares) --used $(COMMAND_DIR)/bad/spares_unused.json $(COMMAND_DIR)/9_eco.def | tee $(COMMAND_DIR)/bad/spares.txt
 	grep -q '^FAIL spares: used spare spare_g010_AO32x1_0 still has A1 on a tie cell' $(COMMAND_DIR)/bad/spares.txt
-	@echo "command-spares-check-bad: the unused spare listed as used failed as it must"
+	! python3 scripts/compare_chains.py $(BUILD_DIR)/8_final.def $(COMMAND_DIR)/9_eco.def --chains $(SCAN_CHAINS) \
+		--scan-cell $(SCAN_CELL) --lockup-cell $(LOCKUP_CELL) --scan-out-gate $(firstword $(SCAN_OUT_GATE)) \
+		--lef $(CELL_LEFS) $(MACRO_LEFS) | tee $(COMMAND_DIR)/bad/chains.txt
+	grep -q '^FAIL chains: chain 0 differs at position 0' $(COMMAND_DIR)/bad/chains.txt
+	@echo "command-spares-check-bad: the unused spare listed as used and release 1.0's chains failed as they must"
 
 # ----------------------------------------------------------------------------
 # Hand-off views of release 2.1
@@ -342,3 +338,48 @@ command-views-same: $(COMMAND_VIEWS)/$(TOP).lef $(VIEWS_DIR)/$(TOP).lef $(COMMAN
 	python3 scripts/compare_lef.py $(VIEWS_DIR)/$(TOP).lef $(COMMAND_VIEWS)/$(TOP).lef
 	$(PIN_ORDER) --check --def $(COMMAND_DIR)/9_eco.def --output doc/pin_order.rst
 	@echo "command-views-same: the pin order of release 2.1 equals the integration notes' tables"
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 2.1
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-command spares-layout-check
+
+# COMMAND_SIGNOFF_ARGS=--record writes release 2.1's figures to the run
+# record, without touching the other releases' rows.
+COMMAND_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
+signoff-command: command-src $(COMMAND_DIR)/9_eco.gds $(COMMAND_DIR)/9_eco.v
+	signoff run $(COMMAND_CONFIG) --out $(COMMAND_SIGNOFF_OUT) -j $(THREADS) $(COMMAND_SIGNOFF_ARGS); \
+	verdict=$$?; \
+	[ $(SKIP_OWN_CHECKS) -eq 1 ] || $(MAKE) --no-print-directory command-own-checks; \
+	checks=$$?; \
+	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
+
+# Release 2.1's ECO starts from release 2.0's final database, which must
+# rebuild exactly as runs r24 and r25 built it.
+R24_SPARES_SHA256 = 2b31ce9dbe345471c585b19e882bd62e4a1fe067fe898d1cae51b1d63c9edffc
+
+spares-layout-check: $(SPARES_DIR)/8_final.def
+	echo "$(R24_SPARES_SHA256)  $(SPARES_DIR)/8_final.def" | sha256sum --check
+	@echo "spares-layout-check: release 2.0 rebuilt as in runs r24 and r25"
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The whole die, and the region of the register, release and order units
+# with the spares that the fix took, the swept gate and the joined gate in
+# black
+COMMAND_HIGHLIGHT = spare_g046_SDFHx1_1 spare_g046_AND3x1_0 spare_g046_AO21x1_0 spare_g046_NAND2x1_0 \
+                    spare_g050_AND4x1_0 spare_g056_AND2x2_1 _120654_ _130407_
+COMMAND_WINDOW    = 250 20 440 115
+
+command-picture: $(COMMAND_DIR)/reports/9_eco.png $(COMMAND_DIR)/reports/9_eco_region.png
+
+$(COMMAND_DIR)/reports/9_eco.png: $(COMMAND_DIR)/9_eco.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ --ring 6 --highlight $(COMMAND_HIGHLIGHT)
+
+$(COMMAND_DIR)/reports/9_eco_region.png: $(COMMAND_DIR)/9_eco.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ --window $(COMMAND_WINDOW) --width 1200 --ring 3 \
+		--highlight $(COMMAND_HIGHLIGHT)

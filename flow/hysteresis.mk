@@ -21,18 +21,7 @@ ECO_TREE       = rtl tb model
 eco-src: $(ECO_DIR)/stamps/src
 
 $(ECO_DIR)/stamps/src: $(wildcard rtl/*.sv tb/*.sv model/*) $(ECO_PATCHES) FORCE
-	@mkdir -p $(@D)
-	rm -rf $(ECO_DIR)/src.new
-	mkdir -p $(ECO_DIR)/src.new
-	cp -r $(ECO_TREE) $(ECO_DIR)/src.new/
-	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_DIR)/src.new < $$patch || exit 1; done
-	if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_DIR)/src.new > /dev/null; then \
-		rm -rf $(ECO_DIR)/src.new; \
-	else \
-		rm -rf $(ECO_SRC) && mv $(ECO_DIR)/src.new $(ECO_SRC); \
-	fi
-	@{ cd $(ECO_SRC) && find . -type f | sort | xargs sha256sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call patched_copy,$(ECO_DIR),$(ECO_PATCHES))
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -242,7 +231,7 @@ ECO_OWN_DIR     = build/own-$(ECO_NAME)
 signoff-hysteresis: eco-src $(ECO_DIR)/9_eco.gds $(ECO_DIR)/9_eco.v
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS); \
 	verdict=$$?; \
-	$(MAKE) --no-print-directory eco-own-checks; \
+	[ $(SKIP_OWN_CHECKS) -eq 1 ] || $(MAKE) --no-print-directory eco-own-checks; \
 	checks=$$?; \
 	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 

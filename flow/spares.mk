@@ -67,18 +67,7 @@ SPARES_ENV          = BUILD_DIR=$(SPARES_DIR) SPARE_MIX='$(SPARE_MIX)' SPARE_REA
 spares-src: $(SPARES_DIR)/stamps/src
 
 $(SPARES_DIR)/stamps/src: $(wildcard rtl/*.sv tb/*.sv model/*) $(SPARES_PATCHES) FORCE
-	@mkdir -p $(@D)
-	rm -rf $(SPARES_DIR)/src.new
-	mkdir -p $(SPARES_DIR)/src.new
-	cp -r $(ECO_TREE) $(SPARES_DIR)/src.new/
-	for patch in $(SPARES_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(SPARES_DIR)/src.new < $$patch || exit 1; done
-	if [ -d $(SPARES_SRC) ] && diff -r -q $(SPARES_SRC) $(SPARES_DIR)/src.new > /dev/null; then \
-		rm -rf $(SPARES_DIR)/src.new; \
-	else \
-		rm -rf $(SPARES_SRC) && mv $(SPARES_DIR)/src.new $(SPARES_SRC); \
-	fi
-	@{ cd $(SPARES_SRC) && find . -type f | sort | xargs sha256sum; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call patched_copy,$(SPARES_DIR),$(SPARES_PATCHES))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -382,7 +371,7 @@ SPARES_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 signoff-spares: spares-src $(SPARES_DIR)/8_final.gds $(SPARES_DIR)/8_final.v
 	signoff run $(SPARES_CONFIG) --out $(SPARES_SIGNOFF_OUT) -j $(THREADS) $(SPARES_SIGNOFF_ARGS); \
 	verdict=$$?; \
-	$(MAKE) --no-print-directory spares-own-checks; \
+	[ $(SKIP_OWN_CHECKS) -eq 1 ] || $(MAKE) --no-print-directory spares-own-checks; \
 	checks=$$?; \
 	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 

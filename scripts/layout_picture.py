@@ -16,6 +16,7 @@ parser.add_argument("picture")
 parser.add_argument("--width", type=int, default=1600)
 parser.add_argument("--highlight", nargs="*", default=[], help="name prefixes of cells drawn on top in black")
 parser.add_argument("--window", type=float, nargs=4, help="x0 y0 x1 y1 in um; default the die")
+parser.add_argument("--ring", type=float, default=0, help="um: a red ring of this radius round each highlighted cell")
 args = parser.parse_args()
 
 # Unit colours; the first matching prefix wins
@@ -59,7 +60,8 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("placement")
 layers = {}
-for prefix, colour in UNITS + [("macro", MACRO_COLOUR), ("sensor", SENSOR_COLOUR), ("die", 0), ("highlight", 0)]:
+for prefix, colour in UNITS + [("macro", MACRO_COLOUR), ("sensor", SENSOR_COLOUR), ("die", 0), ("highlight", 0),
+                               ("ring", 0)]:
     layers[prefix] = layout.layer(db.LayerInfo(len(layers) + 1, 0, prefix or "other"))
 top.shapes(layers["die"]).insert(db.DBox(*die))
 
@@ -72,6 +74,11 @@ for name, master, x, y, orient in pattern.findall(components):
     box = db.DBox(float(x) / dbu, float(y) / dbu, float(x) / dbu + width, float(y) / dbu + height)
     if any(name.replace("\\", "").startswith(prefix) for prefix in args.highlight):
         unit = "highlight"
+        if args.ring > 0:
+            outer = db.DPolygon(box.enlarged(args.ring, args.ring))
+            inner = db.DPolygon(box.enlarged(args.ring * 0.8, args.ring * 0.8))
+            ring = db.Region(outer.to_itype(layout.dbu)) - db.Region(inner.to_itype(layout.dbu))
+            top.shapes(layers["ring"]).insert(ring)
     elif master == "thermal_sensor":
         unit = "sensor"
     elif master.startswith("fake"):
@@ -86,7 +93,7 @@ view.show_layout(layout, False)
 view.max_hier()
 # The outline goes first so that cells and macros are drawn over it
 for prefix, colour in [("die", 0xF4F4F4)] + UNITS + [("macro", MACRO_COLOUR), ("sensor", SENSOR_COLOUR),
-                                                      ("highlight", 0x000000)]:
+                                                      ("highlight", 0x000000), ("ring", 0xE00000)]:
     properties = lay.LayerPropertiesNode()
     properties.source = f"{list(layers).index(prefix) + 1}/0"
     properties.fill_color = colour

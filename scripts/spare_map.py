@@ -176,8 +176,14 @@ def mapping(arguments):
         if not options:
             need = sum(1 for master in cells.values() if master == cells[cell])
             have = need - sum(1 for c in cells if c not in mapped and cells[c] == cells[cell])
+            wanted = collections.Counter(cells.values())
+            near = {master: len(free[master]) + sum(1 for c in mapped if cells[c] == master) for master in wanted}
+            short = [f"{master} {count} needed, {near[master]} near" for master, count in sorted(wanted.items())
+                     if near[master] < count]
             return [f"FAIL spare_map: no spare {cells[cell]} left for {cell} ({need} needed, {have} near the "
-                    f"{pattern} region)"], False
+                    f"{pattern} region)",
+                    f"  {len(cells)} patch cells of {len(wanted)} types; {len(short)} types short within "
+                    f"{arguments.reach:g} um of the region: " + "; ".join(short)], False
         best = min(options, key=lambda option: (math.dist(option[1], target), option[0]))
         options.remove(best)
         mapped[cell] = best

@@ -185,12 +185,12 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The dry mapping (run r27) touches 15 nets: five new, six released nets
-# that the patch joins, the spare flip-flop's chain net and the tie nets
-# that the spares and the swept gate leave or join.
+# The dry mapping (run r27) touches 19 nets: five new, eight released nets
+# that the patch joins, the spare flip-flop's chain net and the five tie
+# nets that the spares and the swept gate leave or join.
 [[goal]]
 figure = "nets_rerouted"
-max    = 30
+max    = 38
 
 # ----------------------------------------------------------------------------
 # Generated files
@@ -224,4 +224,10 @@ fails = "bench"
 [[fault]]
 name  = "cut_mark_order"
 patch = "tests/faults/command_cut_mark_order.patch"
+fails = "bench"
+
+# Erratum B4's fix taken out alone: a command waits behind the releases.
+[[fault]]
+name  = "issue_hold"
+patch = "tests/faults/command_issue_hold.patch"
 fails = "bench"
