@@ -8,7 +8,8 @@
 # A RUN is a plusargs entry such as "test=stress +seed=1". Logs go to
 # build/tb/, or to BENCH_WORK, which calls that run side by side must set
 # apart. The workload and reorder logs are also checked against the
-# reference model. DESIGN_JSON names another design description.
+# reference model. DESIGN_JSON names another design description, and
+# EXTRA_FILES lists further sources, such as a probe, built with the bench.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -41,6 +42,9 @@ for name in names:
         seen.add(name)
         print(name)
 EOF
+for name in ${EXTRA_FILES:-}; do
+    echo "$name" >> "$work/files.f"
+done
 mapfile -t default_runs < <(python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
 
 if [ $# -gt 0 ]; then
