@@ -175,7 +175,7 @@ bench:
 # Every bench run at the seeds of REGRESS_SEEDS (1..20), on every release
 .PHONY: regress
 
-regress: eco-src spares-src
+regress: eco-src spares-src command-src
 	scripts/regress.sh
 
 # ----------------------------------------------------------------------------

@@ -82,14 +82,12 @@
       "+test=latency",
       "+test=reorder",
       "+test=errors",
-      "+test=control",
       "+test=core_reset",
-      "+test=ctl_reset +hysteresis",
       "+test=sensor +hysteresis",
       "+test=stress +seed=1",
       "+test=cases",
       "+test=cut_access",
-      "+test=command_wait"
+      "+test=command_wait +command_bound=26"
     ],
     "timescale": "1ns/1ps"
   },

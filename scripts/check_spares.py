@@ -236,7 +236,9 @@ def measure(arguments):
     if faults:
         verdict = f"FAIL spares: {faults[0]}" + (f" and {len(faults) - 1} more faults" if len(faults) > 1 else "")
     else:
-        verdict = f"PASS spares: {summary}, every spare flip-flop on a chain, no spare pin on logic"
+        isolated = "no spare pin on logic" if not used else \
+            f"{len(used['spares_used'])} spares taken as listed and no other spare pin on logic"
+        verdict = f"PASS spares: {summary}, every spare flip-flop on a chain, {isolated}"
     lines = [verdict, f"  {summary}", f"  worst reach at {where}"] + left_lines
     lines.append("  spares by type: " + ", ".join(f"{base} {count}" for base, count in sorted(by_type.items())))
     lines.append("  spare flip-flops by chain: " + ", ".join(

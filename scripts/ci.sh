@@ -26,15 +26,18 @@ step() {
 step function signoff run signoff/cqw.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-function -j 8
 
-# The benches of releases 1.1 and 2.0 on their patched copies of the
-# sources, beside the flow
+# The benches of releases 1.1, 2.0 and 2.1 on their patched copies of the
+# sources, beside the flow. Release 2.1's layout is built and signed off by
+# make signoff alone.
 mkdir -p build
-make eco-src spares-src > build/ci-src.log 2>&1
+make eco-src spares-src command-src > build/ci-src.log 2>&1
 sources=$?
 {
     signoff run signoff/cqw-hysteresis.toml --only lock,design,bench --out build/signoff/ci-hysteresis -j 2
     echo "verdict $?"
     signoff run signoff/cqw-spares.toml --only lock,design,bench --out build/signoff/ci-spares -j 2
+    echo "verdict $?"
+    signoff run signoff/cqw-command.toml --only lock,design,bench --out build/signoff/ci-command -j 2
     echo "verdict $?"
 } > build/ci-patched-benches.log 2>&1 &
 patched_benches=$!
@@ -61,8 +64,8 @@ step mutant-proofs-reject-bad-input make mutant-proofs-bad
 patched_benches() {
     wait "$patched_benches"
     cat build/ci-src.log build/ci-patched-benches.log
-    [ "$sources" -eq 0 ] && [ "$(grep -c '^verdict 0$' build/ci-patched-benches.log)" -eq 2 ] \
-        && [ "$(grep -c '^SIGNOFF PARTIAL' build/ci-patched-benches.log)" -eq 2 ]
+    [ "$sources" -eq 0 ] && [ "$(grep -c '^verdict 0$' build/ci-patched-benches.log)" -eq 3 ] \
+        && [ "$(grep -c '^SIGNOFF PARTIAL' build/ci-patched-benches.log)" -eq 3 ]
 }
 step patched-benches patched_benches
 
