@@ -17,7 +17,12 @@ hysteresis through the released design before its ECO (Specification,
 section 11). Findings B1 and B2 came from running the bench's reset runs at
 seeds 1 to 20 and from probing the resets that those runs apply. Findings
 S1 to S5 came from working the plan of release 2.0, base layers with spare
-cells (Architecture, section 10), through the released design.
+cells (Architecture, section 10), through the released design. Findings B3
+and B4 are errata of releases 1.0 to 2.0 in the control path.
+Findings D1 to D4 came from working the plan of release 2.1, that path
+fixed in release 2.0's metal layers (Architecture, section 11), through the
+released RTL and the spare stage. The plan's own review numbers them C1 to
+C4, which this document already uses, so they are D1 to D4 here.
 
 Each fix now stands in the Cupid-CQW Specification or the Cupid-CQW
 Interface Definition, shortened to Specification and Interface Definition in
@@ -29,7 +34,8 @@ the same run. Findings E1 to E5 take those of release 1.1's whole sign-off
 run r21, on commit 49a01c1. Findings B1 and B2 take those of run r22, and
 S1, S2, S4 and S5 those of run r24, which built release 2.0's layout from a
 clean checkout and signed it off, and S3 that of run r25, one clean-checkout
-``make signoff`` of all three releases.
+``make signoff`` of all three releases. Findings B3, B4 and D1 to D4 take
+those of @@FILL: release 2.1's sign-off run and commit@@.
 
 2. Findings
 ===========
@@ -451,3 +457,85 @@ fix and the test or run that covers it.
        section 9).
      - that release's ``frozen`` check.
      - open: the release is not yet made
+   * - B3
+     - A control reset clears ``creq_valid`` and the control unit's
+       ``access_active`` while a queue command or slot query runs in the
+       core, and the access runs to its end. ``cqw_regs`` raises
+       ``crsp_valid`` at every ``finish`` and drops it once ``creq_valid``
+       is low. The control fabric's next access is legal in the first cycle
+       after a control reset taken with the fabric's reset (Interface
+       Definition, section 7.2). If the cut access raises ``crsp_valid`` at
+       or after that request's edge, the control unit takes its response
+       as the new access's: a read returns the cut access's data with its
+       response code, and a write is acknowledged and never performed.
+       Reachable on every release from 1.0 to 2.0.
+     - serious
+     - Release 2.1: a flag in ``cqw_regs`` marks an access whose request
+       fell before it finished, and its response is dropped. It is made
+       with spare cells and wires only.
+     - bench run cut_access, which must fail on release 2.0's RTL and pass
+       on release 2.1's patch.
+     - @@FILL@@
+   * - B4
+     - ``cqw_release`` starts a pending queue command only in a cycle with
+       no release in ``store_fields``, ``context0`` to ``context2`` or
+       ``writeback``. Each release blocks five cycles, so at any release
+       spacing of five cycles or less a command, and every control access
+       behind it, waits as long as the traffic lasts. The Interface
+       Definition states no bound.
+     - serious
+     - Release 2.1: a pending queue command holds the issue enable, so it
+       enters the context stage within 8 cycles (Interface Definition,
+       section 6.3). It is one AND2 spare joined at the enable's last gate,
+       since the derived form that rebuilds every changed register (122
+       gates) does not map.
+     - bench run command_wait. Run r26 measures the wait, run r27 maps the
+       fix dry onto the spares.
+     - @@FILL@@
+   * - D1
+     - B4's fix is not a few gates. Gating ``issue_valid`` changes about 43
+       register bits in ``cqw_release`` and ``cqw_order``.
+     - serious
+     - The fix's form and mapping are tried first, by a dry mapping onto
+       the spares near ``u_release`` and ``u_order``. The derived form
+       needs three cell types that the spares lack; the join form, one
+       AND2 on the issue enable's last gate, maps 16 um from it.
+     - run r27; the ``nets_rerouted`` goal.
+     - @@FILL@@
+   * - D2
+     - B3's window was miscounted. With the shortest legal reset the next
+       write's request rises twelve ``ctl_clk`` edges (24 core cycles)
+       after the reset falls, not eight. A context command of the
+       reset-seed diagnosis ended 16 core cycles after the fall and would
+       not show B3.
+     - serious
+     - B3's run is built on a slot query held by back-to-back write
+       responses (``HOLD_AGE`` 16, about 25 cycles), with the reset one or
+       two edges after the query starts.
+     - bench run cut_access, which must fail on release 2.0's RTL and with
+       the fix taken out alone (``[[fault]]`` of release 2.1's sign-off
+       configuration).
+     - @@FILL@@
+   * - D3
+     - B4's hold lengthens the release latency. A release ready two cycles
+       after a command becomes pending waits for the command's pass
+       through the context stage, 22 cycles against the 15 of the
+       Interface Definition. With the fix that holds issue, a release
+       waits at most 8 cycles more.
+     - minor
+     - The bound excludes a pending queue command and states the extra
+       cycles (Interface Definition, section 4.7), and the latency run
+       issues no commands.
+     - bench runs latency and command_wait, which measures both waits.
+     - @@FILL@@
+   * - D4
+     - B3's flag must clear before it sets. With ``finish`` in the first
+       core cycle that sees ``creq_valid`` low, a flag that sets in that
+       cycle outlives the access. It suppresses the next access's response and
+       the core performs that access twice, so an ``EVT_INDEX`` write
+       lands twice.
+     - minor
+     - ``flag_next = access_active & ~finish & (flag | ~creq_valid)``, and
+       ``crsp_valid`` is suppressed while ``flag | ~creq_valid``.
+     - bench run cut_access: a case with that alignment.
+     - @@FILL@@

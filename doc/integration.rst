@@ -656,6 +656,15 @@ flat timing of the ECO layout at SS within 1.04 ps over the same 72 ports
 (``make eco-views-compare``, run r21). The netlist, GDS, parasitics and
 timing models differ from release 1.0's by the ECO's cells.
 
+Release 2.1's views are built the same way from its metal ECO into
+``build/cqw-command/views`` (``make command-views``). Its LEF equals
+release 1.0's pin by pin and its final DEF gives the pin order tables of
+section 4.4 exactly (``make command-views-same``), and its slow model agrees
+with flat timing of the ECO layout at SS within 0.87 ps over the same 72
+ports (``make command-views-compare``, run r28). Its netlist, GDS and
+parasitics differ from release 2.0's by the six spares it connects and the
+19 nets it reroutes.
+
 The SRAM macros have typical views only, so every corner's model carries
 their typical timing.
 
@@ -701,13 +710,38 @@ SI, and only its D pin moves. The later metal-only release is judged by a
 ``outline`` and ``base_layers``, since ``base_layers`` alone would leave a
 pin shape free to change in a DEF round trip (review finding S5).
 
+Release 2.1 took six spares: a ``clk`` flip-flop, an AND3x1, an AO21x1
+and a NAND2x1 of group 046 and an AND4x1 of group 050 beside ``u_regs``,
+and an AND2x2 of group 056 beside ``u_release``. The released gate that the
+patch sweeps (``_120654_``) stays in place with its inputs on tie cell
+``spare_g050_tie_0``. The spares left are given in the following table
+(``make own-spares-command``). Groups 046, 050 and 056 keep 45, 48 and 48
+of their 49 spares, and every other group is whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - spares (flip-flops)
+     - 4,949 (202: 163 ``clk``, 39 ``ctl_clk``)
+     - 4,943 (201: 162 ``clk``, 39 ``ctl_clk``)
+   * - groups with no spare taken
+     - 101
+     - 98
+   * - worst reach from a logic cell to a group with no spare taken
+     - 24.56 um
+     - 27.90 um
+
 10. Open Items
 ==============
 
 Release 1.0 is signed off: the whole sign-off run r16 ended SIGNOFF PASS
 with an empty pending list, and the project's own checks passed in the same
-run. Release 1.1's status is given in the README, from runs r21 and r24,
-and release 2.0's, signed off, from run r24. In run r25 one clean-checkout
+run. Release 1.1's status is given in Cupid-CQW Releases, from runs r21 and r24,
+and release 2.0's, signed off, from run r24. Release 2.1's status is given
+in the README and in Cupid-CQW Releases. In run r25 one clean-checkout
 ``make signoff`` rebuilt the three layouts unchanged and passed each
 release's whole sign-off and own checks. Release 2.0's views are built by
 ``make views`` (``make spares-views``) into ``build/cqw-spares/views``; its

@@ -396,7 +396,11 @@ slot, and no credit is sent for a slot that has not been released.
 --------------------------
 
 The following figures hold with ``m_axi_awready``, ``m_axi_wready`` and
-``crd_ready`` high and no other release waiting.
+``crd_ready`` high, no other release waiting and no queue command pending in
+the core. From release 2.1 a pending queue command holds back the next
+release's store read until the command has entered the context stage
+(section 6.3), which adds at most 8 cycles to a release that is ready while
+it waits, so its latency is then at most 23 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -771,6 +775,20 @@ SLVERR and does nothing. The commands are listed in the following table.
      - clears the queue's enabled flag; completions already accepted are
        still written
 
+From release 2.1 a queue command that reaches the core holds back the
+next release's store read, so the command enters the context stage within
+8 core cycles whatever the release traffic, at the cost of about two
+release slots for each command. Counted in core cycles from the edge that
+takes a read context command's address and data on ``s_axil`` to the edge
+that raises its response, the command then takes at most 26 cycles under
+any release traffic, against 18 with none. In releases 1.0 to 2.0 (erratum B4) a command
+enters only in a cycle in which no release is in the context stage, and each
+release blocks five cycles, so at a release spacing of five cycles or less a
+command, and every control access behind it, waits as long as the traffic
+lasts. On those releases software must issue a queue command only while
+releases are at least six cycles apart, for example with the completion
+channel paused, and must not expect its response before then.
+
 The depth of a queue is its enqueue count minus its producer index, modulo
 2^16: the number of accepted completions not yet written. After a core
 reset every queue is disabled and disarmed with depth 0, and its context
@@ -816,6 +834,24 @@ assertion the ``s_axil`` ready and valid outputs are low. It is asserted only wi
 or while the fabric is idle. Traffic, the core-domain registers and the
 queue contexts are unaffected. The sensor is sent the reset values of enable
 and trim.
+
+The fabric's next access is legal in the first cycle after the reset ends.
+An access that the reset cuts (its request withdrawn) may already be running
+in the core as a queue command or a slot query. It runs to its end and takes
+effect there, but from release 2.1 its response is dropped in the core, so
+the next access is served as if it had come alone, with its own data and
+response code, and a write is performed exactly once. With the shortest
+legal reset (four ``ctl_clk`` edges) a write's request reaches the core
+twelve ``ctl_clk`` edges after the reset falls, and a slot query held at its
+age limit lasts about 25 core cycles, so the two can meet.
+
+In releases 1.0 to 2.0 the cut access's response is taken as the next
+access's (erratum B3). A read then returns the cut access's data with its
+response code (slot status for a query, 0 for a command, SLVERR for a
+refused context write), and a write is acknowledged without being performed.
+On those releases the fabric must wait after a control reset until the core
+has ended any access it had started, which takes as long as a queue command
+can wait (section 6.3), before it issues the next access.
 
 7.3 Sensor Reset
 ----------------

@@ -1631,3 +1631,73 @@ own goals are given in the following table.
      - at most 344
      - twice the 172 nets of the plan
 
+
+12. Release 2.1
+===============
+
+12.1 Change
+-----------
+
+Release 2.1 is release 2.0's layout with two faults of the control request
+path fixed in its metal layers alone (Cupid-CQW Interface Definition,
+sections 4.7, 6.3 and 7.2).
+
+* Erratum B3. ``cqw_regs`` marks an access whose request falls while the
+  core runs it (``access_cut``), and drops that access's response. The mark
+  is set from the cycle after ``creq_valid`` falls and is cleared when the
+  access finishes, clearing ahead of setting, so it never outlives its
+  access: ``access_cut`` next is ``access_active & ~finish & (access_cut |
+  ~creq_valid)``, and ``crsp_valid`` rises at ``finish`` only with
+  ``creq_valid`` high and ``access_cut`` low.
+* Erratum B4. In ``cqw_release`` a pending queue command holds
+  ``issue_open`` low, so no store read is issued while it waits. The last
+  release issued before it leaves the context stage and writeback within 8
+  cycles, and the command then enters. A release ready while the command
+  waits is held for at most 8 cycles.
+
+Both are RTL patches applied after release 1.1's (``eco/command/``), with
+the bench patch that adds runs ``cut_access`` and ``command_wait``.
+
+12.2 Metal-Only ECO
+-------------------
+
+The ECO starts from release 2.0's final database. The patch is derived
+from the synthesized patched RTL against release 2.0's final netlist with
+the spare cells left out. B3's cones are copied (one flip-flop and four
+gates), and B4's fix is a join: one AND2 between the net of
+``~read1_valid`` and the B input of the OA21 that drives ``issue_open``, with
+the QN of ``command_pending`` as its other input. The derivation checks by
+simulation that the join leaves no register to rebuild, and the equivalence
+checks prove the result.
+
+Each new cell takes the free spare of its type nearest to the pins it
+joins, within 25 um of the register, release and order units. Its inputs
+leave their tie cells, the new register's QN joins the chain net that its
+spare flip-flop already drives, and the one released gate that the patch
+sweeps stays in place with its inputs on the nearest tie cell and its
+output free. No cell is added, removed, moved or resized. Only the touched
+nets lose their wires; they are routed in a session of their own with every
+other net held as special wiring, and their routes are spliced back, so
+fill, the clock trees and the M8 and M9 grid stay as they are.
+
+12.3 Targets
+------------
+
+Release 2.1 is signed off at release 1.0's limits with its own
+configuration (``signoff/cqw-command.toml``). Its ``[frozen]`` table starts
+from release 2.0's final DEF and keeps the ports, pin shapes, pin order,
+outline, base layers and clock tree, with the wires and vias of M8, V8 and
+M9. Its own goals are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Reason
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - a metal-only change
+   * - ``nets_rerouted``
+     - at most 38
+     - twice the 19 nets of the dry mapping

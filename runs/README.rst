@@ -284,3 +284,28 @@ standard cells, taps and macros.
      - 0
      - 43,002
      - ``r25_make_signoff.rst``
+   * - r26
+     - release 2.0's function with release 2.1's bench
+     - errata B3 and B4 reproduced: cut_access 703 of 2,427 cases fail,
+       a queue command waits up to 2,124 cycles; both runs pass on
+       release 2.1's patch
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_command_faults.rst``
+   * - r27
+     - release 2.1's patch on release 2.0's spares
+     - dry mapping: B3 five spares; B4 derived form short of three cell
+       types, join form one AND2; ECO of six spares and 19 nets, no cell
+       changed
+     - +200.9 (worst touched net, flow)
+     - n/a
+     - 24.6 (worst touched net)
+     - n/a
+     - 0
+     - 43,002
+     - ``r27_command_mapping.rst``
+
