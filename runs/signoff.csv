@@ -16,6 +16,36 @@ cqw,setup_slack_ns,0.030126
 cqw,synth_cells,76499
 cqw,timed_endpoints,81663
 cqw,wire_length_um,1.34119e+06
+cqw-command,bench_command_release_latency,17
+cqw-command,bench_command_release_latency_3,917
+cqw-command,bench_command_release_latency_4,37
+cqw-command,bench_command_release_latency_5,22
+cqw-command,bench_command_release_latency_6,18
+cqw-command,bench_command_release_latency_sustained,1076
+cqw-command,bench_command_wait_cycles,26
+cqw-command,bench_command_wait_cycles_3,26
+cqw-command,bench_command_wait_cycles_4,26
+cqw-command,bench_command_wait_cycles_5,24
+cqw-command,bench_command_wait_cycles_6,20
+cqw-command,bench_command_wait_cycles_idle,18
+cqw-command,bench_command_wait_cycles_sustained,26
+cqw-command,bench_kmsg_cycles,3000
+cqw-command,bench_kmsg_even_slots_cycles,3000
+cqw-command,bench_kmsg_one_queue_cycles,3000
+cqw-command,bench_release_cycles,14
+cqw-command,cell_area_um2,16786.8
+cqw-command,core_area_um2,75875.8
+cqw-command,die_area_um2,77576.4
+cqw-command,excepted_endpoints,116
+cqw-command,exceptions,15
+cqw-command,hold_slack_ns,0.003241
+cqw-command,max_delays_ns,13.75
+cqw-command,period_ns,1.25
+cqw-command,power_mw,135.353
+cqw-command,setup_slack_ns,0.027579
+cqw-command,synth_cells,74802
+cqw-command,timed_endpoints,82087
+cqw-command,wire_length_um,1.36417e+06
 cqw-hysteresis,bench_kmsg_cycles,3000
 cqw-hysteresis,bench_kmsg_even_slots_cycles,3000
 cqw-hysteresis,bench_kmsg_one_queue_cycles,3000
