@@ -35,7 +35,8 @@ run r21, on commit 49a01c1. Findings B1 and B2 take those of run r22, and
 S1, S2, S4 and S5 those of run r24, which built release 2.0's layout from a
 clean checkout and signed it off, and S3 that of run r25, one clean-checkout
 ``make signoff`` of all three releases. Findings B3, B4 and D1 to D4 take
-those of @@FILL: release 2.1's sign-off run and commit@@.
+those of release 2.1's whole sign-off of commit 581c1c6 (run r28) and of
+runs r26 and r27.
 
 2. Findings
 ===========
@@ -475,7 +476,9 @@ fix and the test or run that covers it.
        with spare cells and wires only.
      - bench run cut_access, which must fail on release 2.0's RTL and pass
        on release 2.1's patch.
-     - @@FILL@@
+     - closed in release 2.1: cut_access fails 703 of 2,427 cases on
+       release 2.0 (run r26) and passes in release 2.1's sign-off (run
+       r28); open on releases 1.0 to 2.0
    * - B4
      - ``cqw_release`` starts a pending queue command only in a cycle with
        no release in ``store_fields``, ``context0`` to ``context2`` or
@@ -491,7 +494,10 @@ fix and the test or run that covers it.
        gates) does not map.
      - bench run command_wait. Run r26 measures the wait, run r27 maps the
        fix dry onto the spares.
-     - @@FILL@@
+     - closed in release 2.1: command_wait takes up to 2,124 cycles on
+       release 2.0 (run r26) and at most 26 in release 2.1's sign-off
+       (run r28); open on releases 1.0 to 2.0 with the software rule of
+       section 6.3
    * - D1
      - B4's fix is not a few gates. Gating ``issue_valid`` changes about 43
        register bits in ``cqw_release`` and ``cqw_order``.
@@ -501,7 +507,9 @@ fix and the test or run that covers it.
        needs three cell types that the spares lack; the join form, one
        AND2 on the issue enable's last gate, maps 16 um from it.
      - run r27; the ``nets_rerouted`` goal.
-     - @@FILL@@
+     - closed: the derived form is short of three cell types and the
+       join maps onto one AND2 (run r27); 20 nets rerouted against the
+       goal of 38 (run r28)
    * - D2
      - B3's window was miscounted. With the shortest legal reset the next
        write's request rises twelve ``ctl_clk`` edges (24 core cycles)
@@ -515,7 +523,8 @@ fix and the test or run that covers it.
      - bench run cut_access, which must fail on release 2.0's RTL and with
        the fix taken out alone (``[[fault]]`` of release 2.1's sign-off
        configuration).
-     - @@FILL@@
+     - closed: cut_access fails on release 2.0's RTL (run r26), and the
+       planted fault cut_response is caught (run r28)
    * - D3
      - B4's hold lengthens the release latency. A release ready two cycles
        after a command becomes pending waits for the command's pass
@@ -527,7 +536,8 @@ fix and the test or run that covers it.
        cycles (Interface Definition, section 4.7), and the latency run
        issues no commands.
      - bench runs latency and command_wait, which measures both waits.
-     - @@FILL@@
+     - closed: the latency run reads 14 cycles and command_wait 17 for a
+       release beside a command (run r28)
    * - D4
      - B3's flag must clear before it sets. With ``finish`` in the first
        core cycle that sees ``creq_valid`` low, a flag that sets in that
@@ -538,4 +548,5 @@ fix and the test or run that covers it.
      - ``flag_next = access_active & ~finish & (flag | ~creq_valid)``, and
        ``crsp_valid`` is suppressed while ``flag | ~creq_valid``.
      - bench run cut_access: a case with that alignment.
-     - @@FILL@@
+     - closed: the planted fault cut_mark_order is caught by cut_access
+       (run r28)

@@ -764,14 +764,71 @@ Definition's section 4.7 (run r26). The fix taken out alone is planted as a
 4.4 Sign-off
 ------------
 
-@@FILL: release 2.1's sign-off verdict, run and commit, own checks, final DEF hash@@
+Release 2.1's whole sign-off of commit 581c1c6's sources, with
+``--record``, ended ``SIGNOFF PASS cqw-command: 31 passed; not applicable:
+antenna, levels, record`` and wrote its 30 figures to the run record (run
+r28). Its own checks passed, 0 of 9 failed: the six of every release, the
+spare check with the six spares taken, the floorplan check on the routed
+layout, and the chains flip-flop by flip-flop against release 2.0's. Its
+final DEF's sha256 begins 5e5e730d. The following table gives its targets
+against its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Measured
+     - Source
+   * - Cells added, removed, moved, resized
+     - 0 each
+     - 0, 0, 0, 0
+     - sign-off frozen, goals
+   * - Nets rerouted
+     - at most 38
+     - 20
+     - sign-off frozen, goals
+   * - Ports, pin shapes, pin order, outline, base layers, clock tree, M8,
+       V8 and M9
+     - release 2.0's
+     - 0 changes in each of the nine items
+     - sign-off frozen
+   * - Setup at SS / hold at SS, TT, FF
+     - slack at least 0
+     - +27.6 ps / +20.9, +9.3, +3.2 ps
+     - sign-off slack
+   * - Planted faults (hysteresis compare and decode, B3's fix out, B3's
+       mark order, B4's fix out)
+     - each caught
+     - 5 of 5
+     - sign-off faults
+   * - Queue command under any release traffic
+     - at most 26 cycles
+     - 26
+     - bench (command_wait)
+   * - Timing model of the block
+     - within 5% or 10 ps of flat timing
+     - 0.87 ps at most over 72 ports
+     - ``make command-views-compare``
+
+Its views pass ``make command-views-same``: the LEF equals release 1.0's
+pin by pin, and the pin order gives the integration notes' tables.
 
 4.5 Open Items
 --------------
 
 Release 2.1 changes the metal layers only, so erratum B2 stays.
 
-@@FILL: release 2.1 open items@@
+* The equivalence checker gives no answer on the ECO netlist (``make
+  command-equiv``): with release 2.0's or release 2.1's synthesis stages as
+  hints, with the resets named, and with the unused spares taken out of a
+  copy, it finds no relation between the registers. It proves release
+  2.0's final netlist equal to its RTL in under a minute, and sign-off's
+  ``equiv`` check proves release 2.1's ECO netlist.
+* Hold at FF stays +3.2 ps at release 2.0's SRAM data input.
+* Groups 046, 050 and 056 are no longer whole, so the worst reach from a
+  logic cell to a whole group is 27.90 um against 24.56 before.
+* @@FILL: make signoff r28@@
 
 5. Open Items of Every Release
 ==============================
@@ -860,7 +917,10 @@ included.
 CI's twelve steps passed in 12 min 48 s in a rehearsal with an empty HOME
 on a clean checkout of commit 965de6c beside a six-thread layout build (an
 earlier rehearsal at commit 9ee127f took 21 minutes). Later commits
-changed documents only. @@FILL: CI steps and time with release 2.1@@
+changed documents only. With release 2.1's bench and its description at
+seeds 1 to 5 (240 regression runs), the twelve steps passed in 12 min 47 s
+in a rehearsal with an empty HOME on a clean checkout of commit 47b1882,
+beside the builds of run r28 on sixteen threads.
 
 6.3 Make Targets of Each Release
 --------------------------------
