@@ -383,3 +383,17 @@ $(COMMAND_DIR)/reports/9_eco.png: $(COMMAND_DIR)/9_eco.def scripts/layout_pictur
 $(COMMAND_DIR)/reports/9_eco_region.png: $(COMMAND_DIR)/9_eco.def scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $< $@ --window $(COMMAND_WINDOW) --width 1200 --ring 3 \
 		--highlight $(COMMAND_HIGHLIGHT)
+
+# ----------------------------------------------------------------------------
+# Mutants of the new RTL
+# ----------------------------------------------------------------------------
+
+# Every term of the lines that release 2.1's RTL patches add, changed one
+# at a time, must fail a bench run that covers the fixes.
+COMMAND_MUTANT_RUNS = "test=cut_access" "test=command_wait +command_bound=26" "test=latency" "test=cases"
+
+.PHONY: command-mutants
+
+command-mutants: command-src
+	python3 scripts/command_mutants.py --source $(COMMAND_SRC) --design designs/cqw-command.json \
+		--work build/command-mutants --jobs 2 $(COMMAND_MUTANT_RUNS)
