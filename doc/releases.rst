@@ -828,6 +828,11 @@ Release 2.1 changes the metal layers only, so erratum B2 stays.
 * Hold at FF stays +3.2 ps at release 2.0's SRAM data input.
 * Groups 046, 050 and 056 are no longer whole, so the worst reach from a
   logic cell to a whole group is 27.90 um against 24.56 before.
+* Two of thirteen mutants of the new RTL survive the bench (``make
+  command-mutants``): the request term of the kept response and the
+  mark's reset value. Both are unseen at the ports under the interface
+  definition's reset rules, which was argued from the RTL and not proved
+  (run r28).
 * @@FILL: make signoff r28@@
 
 5. Open Items of Every Release

@@ -131,7 +131,35 @@ netlist against its RTL it proved equivalence in under a minute. The
 check stays open for release 2.1; sign-off's ``equiv`` check proves the
 ECO netlist equal to the patched RTL (6 of 6 items).
 
-5. Clean-Checkout ``make signoff``
+5. Mutants of the New RTL
+=========================
+
+Sign-off's mutant check draws its mutants over every module, so the lines
+that release 2.1's RTL patches add were mutated on their own (``make
+command-mutants``): thirteen one-term changes, each in a copy of the
+patched sources, against runs cut_access, command_wait, latency and cases
+in Verilator. Eleven were caught and two survived:
+
+.. code-block:: text
+
+   FAIL command_mutants: 11 of 13 mutants of release 2.1's new RTL caught,
+     survivors kept_without_request, mark_reset_high
+
+* ``kept_without_request`` drops ``creq_valid`` from ``response_kept``.
+  It differs only when an access finishes in the first core cycle that
+  sees ``creq_valid`` low: ``crsp_valid`` then rises for one core cycle
+  while ``creq_valid`` stays low, and falls again. That cycle lies inside
+  a control reset, which lasts at least four ``ctl_clk`` edges, and the
+  control unit raises no request and reads no response then, so no port
+  can show it.
+* ``mark_reset_high`` resets ``access_cut`` to 1. The mark falls in the
+  first cycle after the reset, since no access is active, and no access
+  can start until the core's 256-cycle initialization ends.
+
+Both were argued from the RTL and not proved; no bench run can catch them
+under the interface definition's reset rules. They are listed as open.
+
+6. Clean-Checkout ``make signoff``
 ==================================
 
 @@FILL: make signoff r28@@
