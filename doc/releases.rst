@@ -812,7 +812,10 @@ against its figures.
      - ``make command-views-compare``
 
 Its views pass ``make command-views-same``: the LEF equals release 1.0's
-pin by pin, and the pin order gives the integration notes' tables.
+pin by pin, and the pin order gives the integration notes' tables. In run
+r28's clean-checkout ``make signoff`` of commit 47b1882, release 2.1's ECO
+rebuilt to the same final DEF and passed its release bars (``SIGNOFF PASS
+cqw-command: 32 passed``, ``record`` 32 of 32) and its own checks again.
 
 4.5 Open Items
 --------------
@@ -833,7 +836,8 @@ Release 2.1 changes the metal layers only, so erratum B2 stays.
   mark's reset value. Both are unseen at the ports under the interface
   definition's reset rules, which was argued from the RTL and not proved
   (run r28).
-* @@FILL: make signoff r28@@
+* Nothing else: run r28's clean-checkout ``make signoff`` passed release
+  2.1's release bars and every release's sign-off and own checks.
 
 5. Open Items of Every Release
 ==============================
@@ -899,7 +903,10 @@ Logs are written to ``build/signoff``. With three releases it took 2 h 38
 min from a clean checkout in run r25. ``SIGNOFF_ARGS`` passes options such
 as ``--record`` to every release's run, and ``SPARES_SIGNOFF_ARGS`` and
 ``COMMAND_SIGNOFF_ARGS`` to release 2.0's or 2.1's alone.
-@@FILL: make signoff with release 2.1@@
+With four releases it took 2 h 54 min 57 s from a clean checkout of
+commit 47b1882 in run r28, every release ending ``SIGNOFF PASS`` with its
+own checks passed and release 2.1 under its release bars
+(``COMMAND_SIGNOFF_ARGS=--release``).
 
 6.2 Continuous Integration
 --------------------------

@@ -308,4 +308,16 @@ standard cells, taps and macros.
      - 0
      - 43,002
      - ``r27_command_mapping.rst``
-
+   * - r28
+     - release 2.1, metal ECO of errata B3 and B4
+     - whole sign-off of release 2.1 with its record rows, own checks and
+       views; one clean-checkout ``make signoff`` of four releases in
+       2 h 55 min, SIGNOFF PASS and own checks passed for each, release
+       2.1 under its release bars, layouts of 1.0 to 2.0 unchanged
+     - +27.6 (release 2.1)
+     - 0
+     - 3.2
+     - n/a (no new global route)
+     - 0
+     - 43,002
+     - ``r28_release21.rst``

@@ -162,4 +162,59 @@ under the interface definition's reset rules. They are listed as open.
 6. Clean-Checkout ``make signoff``
 ==================================
 
-@@FILL: make signoff r28@@
+``make signoff COMMAND_SIGNOFF_ARGS=--release`` ran from a clean checkout
+of commit 47b1882, started at 16:20:40 UTC beside the CI rehearsal of the
+same commit. Its parts are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (UTC)
+     - Result
+   * - 16:20 to 16:41, builds side by side
+     - seed regression 960 of 960 at seeds 1 to 20 on the four releases'
+       descriptions (513 s); release 2.0 with eight threads by 16:34 and
+       release 2.1's ECO on it by 16:37; releases 1.0 and 1.1 with six by
+       16:41. Final DEF sha256: release 1.0 fb22e124, 1.1 06a09fb7, 2.0
+       2b31ce9d, 2.1 5e5e730d, each equal to its earlier build
+   * - 16:41 to 17:21, release 2.1 with its release bars
+     - ``SIGNOFF PASS cqw-command: 32 passed; not applicable: antenna,
+       levels``, ``record`` 32 of 32 against the rows of section 3; own
+       checks 0 of 9 failed, beside release 2.0's sign-off
+   * - 17:21 to 17:59, release 2.0
+     - ``SIGNOFF PASS cqw-spares: 32 passed; not applicable: antenna,
+       levels``, ``record`` 19 of 19; own checks 0 of 7 failed
+   * - 17:59 to 18:33, release 1.1
+     - ``SIGNOFF PASS cqw-hysteresis: 31 passed; not applicable: antenna,
+       rebuilt, levels``, ``record`` 19 of 19; own checks 0 of 6 failed
+   * - 18:33 to 19:07, release 1.0
+     - ``SIGNOFF PASS cqw: 30 passed; not applicable: frozen, antenna,
+       levels, faults``, ``record`` 19 of 19; own checks 0 of 6 failed by
+       19:15
+
+The command ended at 19:15:37 with status 0, after the layout checks had
+found the final DEFs of releases 1.0, 1.1 and 2.0 equal to runs r21 and
+r24. Its wall time was 2 h 54 min 57 s (10,497 s), against 2 h 38 min for
+three releases in run r25: release 2.1 adds its ECO (3 minutes, beside the
+other builds), its sign-off (40 minutes) and a quarter more regression
+runs, and the own checks no longer hold the next sign-off back. From the
+summary that ``make signoff`` printed at its end:
+
+.. code-block:: text
+
+   SIGNOFF PASS cqw-command: 32 passed; not applicable: antenna, levels
+   own-checks: 0 of 9 failed
+   SIGNOFF PASS cqw-spares: 32 passed; not applicable: antenna, levels
+   own-checks: 0 of 7 failed
+   SIGNOFF PASS cqw-hysteresis: 31 passed; not applicable: antenna, rebuilt, levels
+   own-checks: 0 of 6 failed
+   SIGNOFF PASS cqw: 30 passed; not applicable: frozen, antenna, levels, faults
+   own-checks: 0 of 6 failed
+   960 passed, 0 failed
+   build/cqw/8_final.def: OK
+   build/cqw-hysteresis/9_eco.def: OK
+   build/cqw-spares/8_final.def: OK
+
+The pictures ``runs/r28_final.png`` and ``runs/r28_eco_region.png`` are
+``make command-picture`` of the same final DEF (sha256 5e5e730d): the six
+spares taken, the swept gate and the joined OA21 are ringed in red.
