@@ -325,7 +325,8 @@ sections 3.3, 4.6, 5.4 and 5.5):
 * The engine may hold ``crd_ready`` low, and the credits then wait.
 * ``cpl_ready`` is low in the cycle after each completion transfer, so at
   most one completion is accepted every two cycles. ``pay_ready`` is low on
-  the first beat of a write while 32,767 payload writes are outstanding.
+  the first beat of a write while 32,765 or more payload writes are
+  outstanding, and at most 32,767 are outstanding.
 
 4.4 Pin Order
 -------------

@@ -343,11 +343,11 @@ The completion write has ``m_axi_awid`` = slot, ``m_axi_awlen`` = 0,
 ``m_axi_awuser`` = 0, ``m_axi_wdata`` = ``cpl_entry`` and ``m_axi_wstrb`` all
 ones. Its address is
 
-    ``base + (index mod 2^size) x 64``
+    ``(base + (index mod 2^size) x 64) mod 2^48``
 
 where ``base``, ``size`` and ``index`` are the queue's context (section 6.3)
-at the time of the write. The queue's producer index then increases by one,
-modulo 2^16.
+at the time of the write. The queue's producer index increases by one,
+modulo 2^16, when the release reads the context.
 
 The order of completion writes of different queues is free.
 
@@ -360,7 +360,7 @@ completion's ``cpl_arm`` is 1. The queue is then disarmed. The event write
 has ``m_axi_awid`` = slot, ``m_axi_awlen`` = 0 and ``m_axi_awuser`` = 0. Its
 address is
 
-    ``event_base + (event_index mod 2^event_size) x 16``
+    ``(event_base + (event_index mod 2^event_size) x 16) mod 2^48``
 
 and its 16 bytes lie in the beat at byte lane ``address[5:4] x 16``, with the
 ``m_axi_wstrb`` bits of those 16 bytes set and all others clear. The global
@@ -442,12 +442,14 @@ core reset every slot is idle.
      - every payload response received; waiting for its turn in the queue
    * - released
      - 3
-     - completion (and event) issued; their responses outstanding
+     - completion (and event) being written; their responses or the credit
+       outstanding
 
 A slot is closed when its completion is accepted. It becomes drained when
 the count of its outstanding payload writes reaches zero, which can happen
-at the close itself. It is released when its completion write is issued, and
-returns to idle when its credit is issued.
+at the close itself. It is released when its release reads the queue
+context, which under AW back-pressure can be before the completion's AW is
+presented, and returns to idle at its credit transfer.
 
 5.2 Write Counts
 ----------------
@@ -514,12 +516,15 @@ responses and closes share the acknowledged-count pipeline. Increments and
 responses go first. The following rules bound the wait of a completion and
 the range of the counts:
 
-* When a completion has waited 16 cycles to enter the count pipelines,
-  ``pay_ready`` and ``m_axi_bready`` are held low until it has entered.
+* When a completion or an ``S_STATUS`` query has waited 16 cycles to enter
+  the count pipelines, ``pay_ready`` and ``m_axi_bready`` are held low until
+  it has entered.
   Beats and responses already accepted are processed first.
-* While 32,767 payload writes are issued and not yet acknowledged, a new
-  payload write is not started: ``pay_ready`` is low on its first beat.
-  The count is kept over all slots together, and never falls below zero.
+* While 32,765 or more payload writes are issued and not yet acknowledged,
+  a new payload write is not started: ``pay_ready`` is low on its first
+  beat. Up to two writes whose first beats are taken as the count reaches
+  that figure still count, so at most 32,767 are outstanding. The count is
+  kept over all slots together, and never falls below zero.
 * ``cpl_ready`` is low while two completions wait to enter the count
   pipelines or three wait to join their lists, and in the cycle after each
   completion transfer, so at most one completion is accepted every two
@@ -563,6 +568,11 @@ given in the following table.
      - returns the value at one cycle during the access
    * - a credit and a new payload write for that slot
      - the slot may be used from the cycle after its credit transfer
+   * - ``EVT_BASE_LO``, ``EVT_BASE_HI``, ``EVT_SIZE`` or ``EVT_INDEX``
+       written while events are written
+     - each event uses the values in force when its release reads the
+       queue context, so an event released before the write's response can
+       be presented after it
 
 6. Registers
 ============
@@ -576,11 +586,14 @@ both have. When a write and a read are ready in the same cycle, the write is
 performed first. Addresses are byte addresses of 32-bit registers, and the
 low two bits are ignored. A write with ``s_axil_wstrb`` other than 4'b1111
 changes nothing and returns SLVERR (2). Reads of unmapped addresses return 0
-with OKAY, and writes to them are ignored with OKAY.
+with OKAY, and writes to them are ignored with OKAY. Writes to RO registers
+are ignored with OKAY, and ``Q_COMMAND`` reads 0. The strobe rule applies to
+unmapped addresses too.
 
 Registers of the core domain (offsets 0x010 to 0x0FF) are accessed through
-the core clock. Any access to them while the core is in reset or
-initializing returns SLVERR, and a write then changes nothing.
+the core clock. While the core is in reset or initializing, every offset
+from 0x010 to 0x0FF returns SLVERR, mapped or not, and a write then changes
+nothing.
 
 6.2 Register Map
 ----------------
@@ -611,7 +624,8 @@ register clears that counter.
      - ``STATUS``
      - RO
      - 0x1
-     - 0 core initializing; 1 sensor sample valid
+     - 0 core initializing; 1 sensor sample valid (``SNS_DATA`` bit 31; a
+       ``STATUS`` read does not clear it)
    * - 0x010
      - ``EVT_BASE_LO``
      - RW
@@ -661,12 +675,14 @@ register clears that counter.
      - ``Q_COMMAND``
      - WO
      - n/a
-     - 2:0 command (section 6.3)
+     - 2:0 command (section 6.3); other bits ignored
    * - 0x038
      - ``Q_STATUS``
      - RO
      - 0
-     - 15:0 depth; 16 armed; 17 enabled; 18 non-empty (from the last read
+     - 15:0 depth; 16 armed; 17 enabled; 18 non-empty: the queue's list
+       holds a slot, and while a release or a join of the queue is in
+       progress it can differ from depth != 0 (all from the last read
        command)
    * - 0x040
      - ``S_SELECT``
@@ -708,9 +724,12 @@ register clears that counter.
      - ``ECC_INJECT``
      - RW
      - 0
-     - 9:0 bit position in the stored word; 16 flip one bit; 17 flip two
-       bits (position and position XOR 1); clears after the next store
-       write
+     - 9:0 bit position in the stored word: lane n (0 to 7) holds data at
+       72n to 72n+63 and check bits at 72n+64 to 72n+71; queue 576 to 584,
+       arm 585, closed 586 and their check bits 587 to 591; other positions
+       flip nothing. 16 flip one bit; 17 flip two bits (position and
+       position XOR 1). Clears after the next store write, which only a
+       completion that joins a list makes
    * - 0x100
      - ``SNS_CTRL``
      - RW
@@ -790,7 +809,8 @@ releases are at least six cycles apart, for example with the completion
 channel paused, and must not expect its response before then.
 
 The depth of a queue is its enqueue count minus its producer index, modulo
-2^16: the number of accepted completions not yet written. After a core
+2^16: the number of accepted completions whose release has not yet read
+the queue context. After a core
 reset every queue is disabled and disarmed with depth 0, and its context
 reads 0 until written.
 
@@ -799,13 +819,16 @@ reads 0 until written.
 
 ``ERR_LOG`` and ``ECC_LOG`` keep the last event of their kind. Error
 counters and logs are core-domain registers, and a control reset alone
-leaves them unchanged.
+leaves them unchanged. A transfer with two protocol errors counts both;
+``ERR_LOG`` keeps code 5 rather than 7, and 6 rather than 4.
 
 The pending-completion store protects the entry with a (72,64) SEC-DED code
 in each of eight lanes, and the queue, arm and closed fields with their own
 SEC-DED code. A single-bit error is corrected and counted. An uncorrectable
 error is counted and logged, and the completion is written with the data as
-read.
+read. A store read with errors is counted once and logged in ``ECC_LOG``: as
+uncorrectable (bit 16 set) if any lane or the field word is uncorrectable,
+otherwise as corrected (bit 16 clear).
 
 7. Resets of One Domain
 =======================

@@ -435,8 +435,9 @@ increments and closes.
 
 A close that meets a response or an increment waits, because responses and
 increments go first. It waits in a two-entry queue, and ``cpl_ready`` is low
-while two completions wait. When a completion has waited 16 cycles,
-``pay_ready`` and ``m_axi_bready`` are held low until it has entered, as
+while two completions wait. When a completion or an ``S_STATUS`` query has
+waited 16 cycles, ``pay_ready`` and ``m_axi_bready`` are held low until it
+has entered, as
 Cupid-CQW Interface Definition, section 5.4 requires.
 
 An increment must reach the issued pipeline no later than a completion
@@ -446,9 +447,11 @@ payload and completion control pins are placed together near the counters
 (section 5.6), and increments win ties.
 
 A block-wide count of payload writes accepted and not yet acknowledged
-enforces the limit of 32,767 outstanding writes. It rises at each counted
-write, falls at each applied payload response and saturates at zero, and at
-32,767 it holds ``pay_ready`` low on the first beat of a write.
+enforces the limit on outstanding writes. It rises at each counted write,
+falls at each applied payload response and saturates at zero. At 32,765 or
+more it holds ``pay_ready`` low on the first beat of a write. Up to two
+writes whose first beats are taken as the count reaches that figure still
+count, so at most 32,767 are outstanding.
 
 3.5 Release
 -----------
@@ -524,8 +527,8 @@ after the write.
 The interface definition leaves a few outcomes open. They are fixed as
 follows, and the testbench may rely on them.
 
-* The limit of 32,767 outstanding payload writes counts the whole block, not
-  each slot.
+* The limit on outstanding payload writes counts the whole block, not each
+  slot.
 * A response for a released slot whose completion and event responses have
   all arrived, before its credit transfer, is counted as code 5 and not
   applied.
@@ -1323,7 +1326,7 @@ The following table lists the twelve runs, each selected by ``+test=NAME``.
      - Random traffic with stalls on ``m_axi_awready``, ``m_axi_wready`` and
        ``crd_ready``, messages of up to 64 beats and slot reuse in the cycle
        after the credit. A message of 65,540 one-beat writes with ten
-       responses held past its close, 32,767 writes outstanding holding
+       responses held past its close, the outstanding-write limit holding
        ``pay_ready`` low, and one-beat payload writes on every cycle while
        completions arrive.
    * - ``cases``
