@@ -10,6 +10,8 @@
 # apart. The workload and reorder logs are also checked against the
 # reference model. DESIGN_JSON names another design description, and
 # EXTRA_FILES lists further sources, such as a probe, built with the bench.
+# BENCH_NUM_QUEUES (128 to 512) builds the bench with that NUM_QUEUES for
+# the design, which otherwise keeps its own.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -45,6 +47,15 @@ EOF
 for name in ${EXTRA_FILES:-}; do
     echo "$name" >> "$work/files.f"
 done
+defines=()
+if [ -n "${BENCH_NUM_QUEUES:-}" ]; then
+    if ! [[ $BENCH_NUM_QUEUES =~ ^[0-9]+$ ]] || [ "$BENCH_NUM_QUEUES" -lt 128 ] || [ "$BENCH_NUM_QUEUES" -gt 512 ]; then
+        echo "BENCH_NUM_QUEUES must be 128 to 512, not '$BENCH_NUM_QUEUES'"
+        exit 2
+    fi
+    defines=("+define+CQW_TB_NUM_QUEUES=$BENCH_NUM_QUEUES")
+    echo "bench built for NUM_QUEUES $BENCH_NUM_QUEUES"
+fi
 mapfile -t default_runs < <(python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
 
 if [ $# -gt 0 ]; then
@@ -63,7 +74,7 @@ fi
 if [ "$simulator" = verilator ]; then
     echo "building with Verilator"
     if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
-            --top-module cqw_tb -f "$work/files.f" --Mdir "$work/obj_verilator" \
+            --top-module cqw_tb "${defines[@]}" -f "$work/files.f" --Mdir "$work/obj_verilator" \
             -o cqw_tb_sim > "$work/build_verilator.log" 2>&1; then
         grep -E "%Error|error:" "$work/build_verilator.log" | head -20
         echo "0 passed, ${#runs[@]} failed"
@@ -85,7 +96,7 @@ for run in "${runs[@]}"; do
     if [ "$simulator" = verilator ]; then
         timeout 600 "$work/obj_verilator/cqw_tb_sim" "${plusargs[@]}" "+period_ns=$period_ns" > "$log" 2>&1
     else
-        timeout 900 poppy sim -f "$work/files.f" --top cqw_tb --threads 1 --build-threads 2 \
+        timeout 900 poppy sim "${defines[@]}" -f "$work/files.f" --top cqw_tb --threads 1 --build-threads 2 \
             "${plusargs[@]}" "+period_ns=$period_ns" > "$log" 2>&1
     fi
     status=$?
