@@ -172,10 +172,35 @@ model:
 bench:
 	tools/run_bench.sh
 
+# ----------------------------------------------------------------------------
+# Patched copies of releases 1.1 and 2.1
+# ----------------------------------------------------------------------------
+
+# The seed regression and CI take the benches of every release. The ECO
+# flows of releases 1.1 and 2.1 (flow/hysteresis.mk, flow/command.mk) are
+# no longer included, and their layouts are rebuilt at commit ba20800.
+ECO_TREE        = rtl tb model
+ECO_DIR         = build/cqw-hysteresis
+ECO_PATCHES     = $(sort $(wildcard eco/hysteresis/*.patch))
+COMMAND_DIR     = build/cqw-command
+COMMAND_PATCHES = $(foreach dir,eco/hysteresis eco/command,$(sort $(wildcard $(dir)/*.patch)))
+
+.PHONY: eco-src command-src
+
+eco-src: $(ECO_DIR)/stamps/src
+
+$(ECO_DIR)/stamps/src: $(wildcard rtl/*.sv tb/*.sv model/*) $(ECO_PATCHES) FORCE
+	$(call patched_copy,$(ECO_DIR),$(ECO_PATCHES))
+
+command-src: $(COMMAND_DIR)/stamps/src
+
+$(COMMAND_DIR)/stamps/src: $(wildcard rtl/*.sv tb/*.sv model/*) $(COMMAND_PATCHES) FORCE
+	$(call patched_copy,$(COMMAND_DIR),$(COMMAND_PATCHES))
+
 # Every bench run at the seeds of REGRESS_SEEDS (1..20), on every release
 .PHONY: regress
 
-regress: eco-src spares-src command-src
+regress: eco-src spares-src command-src errata-src
 	scripts/regress.sh
 
 # ----------------------------------------------------------------------------
@@ -257,73 +282,50 @@ $(REPORTS)/8_final.png: $(BUILD_DIR)/8_final.def scripts/layout_picture.py
 SIGNOFF_OUT ?= build/signoff/cqw
 SIGNOFF_ARGS ?=
 
-# Every release is built and signed off with its own checks, whatever the
-# others' verdicts. The builds run side by side: release 2.0, then release
-# 2.1's metal ECO on its database, beside the seed regression and releases
-# 1.0 and 1.1, which follow one another because release 1.1's ECO starts
-# from release 1.0's layout. The whole sign-offs then run one at a time,
-# releases 2.1, 2.0, 1.1 and 1.0, each with SIGNOFF_JOBS cores: two side by
-# side, with an own check beside them, ran out of the machine's 47 GB and
-# the kernel stopped one (run r24). Each release's own checks start beside
-# the next release's sign-off, with three threads.
-.PHONY: signoff-release signoff-builds signoff-released-build signoff-layouts-check
+# Release 3.0 is the product. Its layout is built beside release 2.0's,
+# whose final DEF is the reference of its frozen interface, and beside the
+# seed regression. Release 2.0 must rebuild exactly as signed off, and
+# release 3.0's whole sign-off and its own checks follow, whatever the
+# verdicts before them. Releases 1.0 to 2.1 are signed off at commit
+# ba20800.
+.PHONY: signoff-release signoff-builds
 
-# Each side keeps the thread count that its layouts were built with, since a
-# layout repeats exactly only at a fixed count: releases 2.0 and 2.1 eight
-# (runs r23, r24 and r28), releases 1.0 and 1.1 the flow's default of six
-# (run r21).
-SPARES_THREADS   = 8
-RELEASED_THREADS = 6
-SIGNOFF_JOBS     = 10
-
-# Release NAME's sign-off alone is signoff-NAME with SKIP_OWN_CHECKS=1, and
-# its own checks NAME-own-checks.
-SIGNOFF_RELEASES = command:command spares:spares hysteresis:eco release:
+# A layout repeats exactly only at a fixed thread count, so release 2.0
+# keeps the eight that its layout was built with (runs r23, r24 and r28).
+# The regression takes two runs at a time beside the two layouts.
+SPARES_THREADS       = 8
+SIGNOFF_JOBS         = 10
+SIGNOFF_REGRESS_JOBS = 2
 
 signoff:
 	@mkdir -p build/signoff
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-builds || status=1; \
-	checks=""; \
-	for item in $(SIGNOFF_RELEASES); do \
-		release=$${item%%:*}; own=$${item#*:}; \
-		$(MAKE) --no-print-directory signoff-$$release THREADS=$(SIGNOFF_JOBS) SKIP_OWN_CHECKS=1 \
-			> build/signoff/signoff-$$release.log 2>&1 || status=1; \
-		$(MAKE) --no-print-directory $${own:+$$own-}own-checks > build/signoff/own-$$release.log 2>&1 & \
-		checks="$$checks $$!"; \
-	done; \
-	for check in $$checks; do wait $$check || status=1; done; \
-	$(MAKE) --no-print-directory signoff-layouts-check > build/signoff/released-layouts-check.log 2>&1 || status=1; \
-	for release in command spares hysteresis release; do \
-		grep -h -E '^SIGNOFF ' build/signoff/signoff-$$release.log; \
-		grep -h -E '^(PASS|FAIL) |^own-checks:' build/signoff/own-$$release.log; \
-	done; \
-	grep -h -E '^[0-9]+ passed, [0-9]+ failed$$|^released-layouts-check:|: OK$$|FAILED' \
-		build/signoff/regress.log build/signoff/released-layouts-check.log; \
+	$(MAKE) --no-print-directory spares-layout-check THREADS=$(SPARES_THREADS) \
+		> build/signoff/spares-layout-check.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory signoff-errata THREADS=$(SIGNOFF_JOBS) SKIP_OWN_CHECKS=1 \
+		> build/signoff/signoff-errata.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory errata-own-checks > build/signoff/own-errata.log 2>&1 || status=1; \
+	grep -h -E '^SIGNOFF ' build/signoff/signoff-errata.log; \
+	grep -h -E '^(PASS|FAIL) |^own-checks:' build/signoff/own-errata.log; \
+	grep -h -E '^[0-9]+ passed, [0-9]+ failed$$|^spares-layout-check:|: OK$$|FAILED' \
+		build/signoff/regress.log build/signoff/spares-layout-check.log; \
 	exit $$status
 
 signoff-builds:
 	@mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory eco-src spares-src command-src > build/signoff/sources.log 2>&1 || status=1; \
-	{ $(MAKE) --no-print-directory $(SPARES_DIR)/8_final.gds $(SPARES_DIR)/8_final.v \
-		THREADS=$(SPARES_THREADS) > build/signoff/build20.log 2>&1 && \
-	  $(MAKE) --no-print-directory $(COMMAND_DIR)/9_eco.gds $(COMMAND_DIR)/9_eco.v \
-		THREADS=$(SPARES_THREADS) > build/signoff/build21.log 2>&1; } & \
+	$(MAKE) --no-print-directory eco-src spares-src command-src errata-src > build/signoff/sources.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory $(SPARES_DIR)/8_final.gds $(SPARES_DIR)/8_final.v THREADS=$(SPARES_THREADS) \
+		> build/signoff/build20.log 2>&1 & \
 	spares=$$!; \
-	$(MAKE) --no-print-directory signoff-released-build THREADS=$(RELEASED_THREADS) || status=1; \
+	$(MAKE) --no-print-directory $(ERRATA_DIR)/8_final.gds $(ERRATA_DIR)/8_final.v THREADS=$(ERRATA_THREADS) \
+		> build/signoff/build30.log 2>&1 & \
+	errata=$$!; \
+	$(MAKE) --no-print-directory regress REGRESS_JOBS=$(SIGNOFF_REGRESS_JOBS) > build/signoff/regress.log 2>&1 || status=1; \
 	wait $$spares || status=1; \
+	wait $$errata || status=1; \
 	exit $$status
-
-signoff-released-build:
-	@status=0; \
-	$(MAKE) --no-print-directory regress REGRESS_JOBS=3 > build/signoff/regress.log 2>&1 || status=1; \
-	$(MAKE) --no-print-directory $(BUILD_DIR)/8_final.gds $(BUILD_DIR)/8_final.v eco-src $(ECO_DIR)/9_eco.gds \
-		$(ECO_DIR)/9_eco.v > build/signoff/build1x.log 2>&1 || status=1; \
-	exit $$status
-
-# Releases 1.0, 1.1 and 2.0 must rebuild exactly as signed off.
-signoff-layouts-check: released-layouts-check spares-layout-check
 
 SKIP_OWN_CHECKS ?= 0
 
@@ -352,9 +354,8 @@ VIEW_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
 
 .PHONY: views-compare
 
-# Release 1.0's views here, release 1.1's in flow/hysteresis.mk, release
-# 2.0's in flow/spares.mk and release 2.1's in flow/command.mk
-views: $(VIEWS_DIR)/README.txt eco-views eco-views-same spares-views spares-views-same command-views command-views-same
+# Release 1.0's views here, releases 2.0 and 3.0's from flow/spares.mk
+views: $(VIEWS_DIR)/README.txt spares-views spares-views-same errata-views errata-views-same
 
 $(VIEWS_DIR)/$(TOP).gds: $(BUILD_DIR)/8_final.gds
 	@mkdir -p $(@D)
@@ -399,7 +400,7 @@ $(VIEWS_DIR)/README.txt: $(VIEW_FILES) scripts/views_readme.py
 
 # The slow model's port arcs against flat timing of the routed block at SS,
 # with the model's own constraints and the slow parasitics
-views-compare: eco-views-compare spares-views-compare command-views-compare
+views-compare: spares-views-compare errata-views-compare
 views-compare: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_slow.spef flow/views.tcl scripts/compare_liberty.py
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call run_layout,flow/views.tcl,$(BUILD_DIR)/8_final.odb,$(LOGS)/views_compare.log,VIEW_STEP=compare COMPARE_PORTS=$(COMPARE_PORTS))
@@ -558,19 +559,14 @@ mutant-proofs-bad:
 	@echo "mutant-proofs-bad: both bad inputs failed as they must"
 
 # ----------------------------------------------------------------------------
-# Release 1.1
-# ----------------------------------------------------------------------------
-
-include flow/hysteresis.mk
-
-# ----------------------------------------------------------------------------
 # Release 2.0
 # ----------------------------------------------------------------------------
 
 include flow/spares.mk
 
 # ----------------------------------------------------------------------------
-# Release 2.1
+# Release 3.0
 # ----------------------------------------------------------------------------
 
-include flow/command.mk
+include flow/errata.mk
+include flow/errata_bench.mk

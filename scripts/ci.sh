@@ -26,11 +26,11 @@ step() {
 step function signoff run signoff/cqw.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-function -j 8
 
-# The benches of releases 1.1, 2.0 and 2.1 on their patched copies of the
-# sources, beside the flow. Release 2.1's layout is built and signed off by
-# make signoff alone.
+# The benches of releases 1.1, 2.0, 2.1 and 3.0 on their patched copies of
+# the sources, beside the flow. Release 3.0's layout is built and signed off
+# by make signoff alone.
 mkdir -p build
-make eco-src spares-src command-src > build/ci-src.log 2>&1
+make eco-src spares-src command-src errata-src > build/ci-src.log 2>&1
 sources=$?
 {
     signoff run signoff/cqw-hysteresis.toml --only lock,design,bench --out build/signoff/ci-hysteresis -j 2
@@ -39,17 +39,19 @@ sources=$?
     echo "verdict $?"
     signoff run signoff/cqw-command.toml --only lock,design,bench --out build/signoff/ci-command -j 2
     echo "verdict $?"
+    signoff run signoff/cqw-errata.toml --only lock,design,bench --out build/signoff/ci-errata -j 2
+    echo "verdict $?"
 } > build/ci-patched-benches.log 2>&1 &
 patched_benches=$!
 
-# Release 2.0's flow through the spare stage and the stitched chains, its
+# Release 3.0's flow through the spare stage and the stitched chains, its
 # spares, the equivalence of that netlist with the patched RTL and the
 # early constraint check
-step flow make spares-ci-flow
-step spares make own-spares-global
-step spares-check-rejects-bad-input make spares-check-bad-global
-step equiv make spares-equiv
-step early make spares-early
+step flow make errata-ci-flow
+step spares make errata-own-spares-global
+step spares-check-rejects-bad-input make errata-spares-check-bad-global
+step equiv make errata-equiv
+step early make errata-early
 
 # Every bench run at the first seeds on each release
 step regress make regress REGRESS_SEEDS=1..5 REGRESS_JOBS=4
@@ -64,8 +66,8 @@ step mutant-proofs-reject-bad-input make mutant-proofs-bad
 patched_benches() {
     wait "$patched_benches"
     cat build/ci-src.log build/ci-patched-benches.log
-    [ "$sources" -eq 0 ] && [ "$(grep -c '^verdict 0$' build/ci-patched-benches.log)" -eq 3 ] \
-        && [ "$(grep -c '^SIGNOFF PARTIAL' build/ci-patched-benches.log)" -eq 3 ]
+    [ "$sources" -eq 0 ] && [ "$(grep -c '^verdict 0$' build/ci-patched-benches.log)" -eq 4 ] \
+        && [ "$(grep -c '^SIGNOFF PARTIAL' build/ci-patched-benches.log)" -eq 4 ]
 }
 step patched-benches patched_benches
 

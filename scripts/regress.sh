@@ -12,7 +12,7 @@ cd "$(dirname "$0")/.."
 # REGRESS_SEEDS holds seeds and ranges such as "1..20" or "3 7 11".
 seeds_wanted=${REGRESS_SEEDS:-1..20}
 jobs=${REGRESS_JOBS:-3}
-designs=${REGRESS_DESIGNS:-design.json designs/cqw-hysteresis.json designs/cqw-spares.json designs/cqw-command.json}
+designs=${REGRESS_DESIGNS:-design.json designs/cqw-hysteresis.json designs/cqw-spares.json designs/cqw-command.json designs/cqw-errata.json}
 work=build/tb-regress
 
 seeds=()
@@ -60,7 +60,7 @@ import json, os, sys
 bench = json.load(open(sys.argv[1]))["bench"]
 missing = [name for name in bench["files"] if not os.path.isfile(name)]
 if missing:
-    print(f"regress: {sys.argv[1]} names missing bench files, first {missing[0]} (make eco-src spares-src command-src)")
+    print(f"regress: {sys.argv[1]} names missing bench files, first {missing[0]} (make eco-src spares-src command-src errata-src)")
     sys.exit(1)
 EOF
     then

@@ -563,7 +563,7 @@ def cover(bins, candidates, reach_um):
             depth[own] -= 1
         else:
             kept.append(index)
-    return list(reversed(kept)), int(bare.sum())
+    return list(reversed(kept)), [keys[index] for index in numpy.nonzero(bare)[0]]
 
 
 def group_depth(points, groups, reach_um):
@@ -691,7 +691,22 @@ def plan(arguments):
     # placement, because port, tree and repair buffers come later.
     candidates = candidate_windows(sites, layout, sizes)
     bins = {(int(x // BIN), int(y // BIN)) for x, y in points} | sites.bins()
-    chosen, bare = cover(bins, candidates, reach_um)
+    chosen, bare_bins = cover(bins, candidates, reach_um)
+
+    # A cell that global placement leaves in a channel of macro halos, on no
+    # free site, can end beyond reach of every window. Legalization puts it
+    # on the nearest free site, so a cell in such a bin that stays bare is
+    # taken there and the floor is covered again.
+    free_bins = sites.bins()
+    off_rows = [index for index, (x, y) in enumerate(points)
+                if (int(x // BIN), int(y // BIN)) in set(bare_bins) - free_bins]
+    if off_rows:
+        free_centres = numpy.array(sorted(free_bins), dtype=float) * BIN + BIN / 2
+        for index in off_rows:
+            points[index] = free_centres[numpy.argmin(((free_centres - points[index]) ** 2).sum(axis=1))]
+        bins = {(int(x // BIN), int(y // BIN)) for x, y in points} | free_bins
+        chosen, bare_bins = cover(bins, candidates, reach_um)
+    bare = len(bare_bins)
     floor = len(chosen)
     windows = numpy.array([candidate["window"] for candidate in candidates])
     blocked = numpy.zeros(len(candidates), dtype=bool)
@@ -858,6 +873,7 @@ def plan(arguments):
           + f", {control_flops()} {control_clock} flip-flops for {need.get(scan_cell, 0)}")
     print(f"spare_plan: worst reach {distance[worst]:.2f} um, from {logic[worst]} at ({points[worst][0]:.1f}, "
           f"{points[worst][1]:.1f}) to group {nearest[worst]:03d}, over {len(logic)} logic cells"
+          + (f", {len(off_rows)} of them taken at the nearest free site" if off_rows else "")
           + (f"; {bare} um2 of rows beyond reach" if bare else ""))
     print(f"spare_plan: {int(is_port.sum())} port registers in {len(around)} bands, {depth[is_port].mean():.2f} "
           f"groups in reach on average against {depth[~is_port].mean():.2f} for the other logic"

@@ -1,0 +1,88 @@
+# ============================================================================
+# errata.mk
+# Release 3.0, the errata fixed in a new layout
+# ============================================================================
+
+ERRATA_DIR        = build/cqw-errata
+ERRATA_SRC        = $(ERRATA_DIR)/src
+ERRATA_CONFIG     = signoff/cqw-errata.toml
+
+# Release 2.1's function and the fixes of release 3.0, applied in this
+# order. A trial may name fewer folders on make's command line.
+ERRATA_PATCH_DIRS ?= eco/hysteresis eco/command eco/errata
+ERRATA_PATCHES     = $(foreach dir,$(ERRATA_PATCH_DIRS),$(sort $(wildcard $(dir)/*.patch)))
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# Release 2.0's flow, scripts and settings, spare groups included, in a
+# folder of its own
+ERRATA_ENV        = BUILD_DIR=$(ERRATA_DIR) $(SPARE_LAYOUT_ENV)
+
+# A layout repeats exactly only at a fixed thread count, so every stage of
+# release 3.0 runs with eight threads, whatever THREADS the caller gives.
+ERRATA_THREADS    = 8
+
+$(ERRATA_DIR)/%: override THREADS = $(ERRATA_THREADS)
+
+$(eval $(call spare_layout,ERRATA,errata,3.0))
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+.PHONY: errata-own-spares errata-spares-check-bad errata-own-spares-global errata-spares-check-bad-global
+
+errata-own-spares: $(ERRATA_DIR)/8_final.def
+	$(check_spares) $(ERRATA_DIR)/8_final.def
+
+# The check must fail on a spare input moved onto a logic net.
+errata-spares-check-bad: $(ERRATA_DIR)/8_final.def
+	@mkdir -p $(ERRATA_DIR)/bad
+	sed -e 's/ ( spare_g010_AO32x1_0 A1 )//' -e 's/^    - rst_n ( PIN rst_n )/& ( spare_g010_AO32x1_0 A1 )/' \
+		$(ERRATA_DIR)/8_final.def > $(ERRATA_DIR)/bad/spares_logic_net.def
+	! $(check_spares) $(ERRATA_DIR)/bad/spares_logic_net.def | tee $(ERRATA_DIR)/bad/spares.txt
+	grep -q '^FAIL spares: spare_g010_AO32x1_0/A1 is on net rst_n, not on a tie cell of group 010$$' $(ERRATA_DIR)/bad/spares.txt
+	@echo "errata-spares-check-bad: the spare input on a logic net failed as it must"
+
+# The spares of the stitched placement, as CI sees them before the trees
+errata-own-spares-global: $(ERRATA_DIR)/4_global.def
+	$(check_spares) $(ERRATA_DIR)/4_global.def
+
+errata-spares-check-bad-global: $(ERRATA_DIR)/4_global.def
+	@mkdir -p $(ERRATA_DIR)/bad
+	sed -e 's/ ( spare_g010_AO32x1_0 A1 )//' -e 's/^    - rst_n ( PIN rst_n )/& ( spare_g010_AO32x1_0 A1 )/' \
+		$(ERRATA_DIR)/4_global.def > $(ERRATA_DIR)/bad/spares_logic_net_global.def
+	! $(check_spares) $(ERRATA_DIR)/bad/spares_logic_net_global.def | tee $(ERRATA_DIR)/bad/spares_global.txt
+	grep -q '^FAIL spares: spare_g010_AO32x1_0/A1 is on net rst_n, not on a tie cell of group 010$$' $(ERRATA_DIR)/bad/spares_global.txt
+	@echo "errata-spares-check-bad-global: the spare input on a logic net failed as it must"
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 3.0
+# ----------------------------------------------------------------------------
+
+ERRATA_SIGNOFF_OUT = build/signoff/cqw-errata
+ERRATA_OWN_DIR     = build/own-errata
+
+.PHONY: signoff-errata errata-own-checks
+
+# ERRATA_SIGNOFF_ARGS=--record writes release 3.0's figures to the run
+# record, without touching the other releases' rows.
+ERRATA_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
+# The frozen interface is judged against release 2.0's final DEF, which
+# make signoff rebuilds and checks first.
+signoff-errata: errata-src $(ERRATA_DIR)/8_final.gds $(ERRATA_DIR)/8_final.v
+	signoff run $(ERRATA_CONFIG) --out $(ERRATA_SIGNOFF_OUT) -j $(THREADS) $(ERRATA_SIGNOFF_ARGS); \
+	verdict=$$?; \
+	[ $(SKIP_OWN_CHECKS) -eq 1 ] || $(MAKE) --no-print-directory errata-own-checks; \
+	checks=$$?; \
+	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
+
+# The six own checks on release 3.0's layout, and the spares. Utilization is
+# the specification's figure at placement, spares included.
+errata-own-checks:
+	$(MAKE) --no-print-directory own-checks FINAL_DEF=$(ERRATA_DIR)/8_final.def \
+		STITCHED_NETLIST=$(ERRATA_DIR)/8_final.v UTILIZATION_DEF=$(ERRATA_DIR)/5_place.def \
+		SIGNOFF_OUT=$(ERRATA_SIGNOFF_OUT) OWN_DIR=$(ERRATA_OWN_DIR) OWN_CHECKS="$(OWN_CHECKS) errata-own-spares"
