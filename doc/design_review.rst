@@ -22,7 +22,9 @@ and B4 are errata of releases 1.0 to 2.0 in the control path.
 Findings D1 to D4 came from working the plan of release 2.1, that path
 fixed in release 2.0's metal layers (Architecture, section 11), through the
 released RTL and the spare stage. The plan's own review numbers them C1 to
-C4, which this document already uses, so they are D1 to D4 here.
+C4, which this document already uses, so they are D1 to D4 here. Findings
+B5 to B7 are errata of releases 1.0 to 2.1 at the ports, fixed in release
+3.0.
 
 Each fix now stands in the Cupid-CQW Specification or the Cupid-CQW
 Interface Definition, shortened to Specification and Interface Definition in
@@ -36,7 +38,8 @@ S1, S2, S4 and S5 those of run r24, which built release 2.0's layout from a
 clean checkout and signed it off, and S3 that of run r25, one clean-checkout
 ``make signoff`` of all three releases. Findings B3, B4 and D1 to D4 take
 those of release 2.1's whole sign-off of commit 581c1c6 (run r28) and of
-runs r26 and r27.
+runs r26 and r27, and B5 to B7 those of release 3.0's whole sign-off (run
+r29) and clean-checkout ``make signoff`` (run r30).
 
 2. Findings
 ===========
@@ -550,3 +553,48 @@ fix and the test or run that covers it.
      - bench run cut_access: a case with that alignment.
      - closed: the planted fault cut_mark_order is caught by cut_access
        (run r28)
+   * - B5
+     - A slot whose credit waits (``crd_valid`` high, ``crd_ready`` low)
+       reads idle: ``cqw_counters`` moves it from CREDIT to IDLE at the
+       edge after the credit register loads. A payload write to it is
+       issued and counted, and its response is dropped as code 5, so the
+       slot's next close waits for ever; a completion to it is written and
+       the slot is credited twice. Releases 1.0 to 2.1.
+     - serious
+     - Release 3.0: the slot leaves CREDIT at its credit transfer, and a
+       completion or response in the transfer cycle is judged against
+       the slot as released (Specification, section 13.1).
+     - bench run errors, part credit_wait (14 cases), which must fail on
+       release 2.1's RTL at 128 and 512 queues; planted fault
+       credit_transfer.
+     - closed in release 3.0 (runs r29 and r30); open on releases 1.0 to
+       2.1
+   * - B6
+     - Payload writes of one beat behind a 64-beat burst fill the host
+       port's four-entry write-order record and the payload unit's eight
+       descriptors, and ``pay_ready`` falls: with twelve short writes
+       behind each long one, 1,725 of 3,000 offered beats are taken and W
+       is busy 56% of the time (Interface Definition, section 4.2).
+       Releases 1.0 to 2.1.
+     - serious
+     - Release 3.0: the write-order record holds 134 writes, more than
+       staging can hold, so AWs leave as soon as they are offered.
+     - stress run, part payload_rate (three patterns of 3,000 beats),
+       which must fail on release 2.1's RTL; planted fault order_depth.
+     - closed in release 3.0 (runs r29 and r30); open on releases 1.0 to
+       2.1
+   * - B7
+     - An uncorrectable error in the store's queue field sends the
+       completion to another queue's ring, moves that queue's index and
+       clears its non-empty flag, and leaves the completion's own queue
+       blocked until a core reset. An error in the arm bit changes the
+       event. Releases 1.0 to 2.1.
+     - serious
+     - Release 3.0: the order unit keeps each slot's queue and arm bit in
+       its message-state word, and the release takes them from there
+       (Interface Definition, section 6.4).
+     - bench run errors, part field_error (double flips at 576 to 584),
+       which must fail on release 2.1's RTL at 128 and 512 queues; planted
+       fault queue_copy.
+     - closed in release 3.0 (runs r29 and r30); open on releases 1.0 to
+       2.1

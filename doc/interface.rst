@@ -309,10 +309,15 @@ beat has been accepted. The fields are given in the following table.
      - 1 on the final beat
 
 Payload writes are issued in the order of their last beats. The block stages
-up to 128 beats. ``pay_ready`` is low when the staging buffer cannot take a
-beat, while the block is in reset or initializing (section 7.1), and in the
-two cases of section 5.4. With ``m_axi_wready`` high the block accepts one
-beat per cycle without limit.
+up to 128 beats, and up to eight whole writes wait for their AW transfer
+behind the one presented on the AW channel. ``pay_ready`` is low when the
+staging buffer cannot take a beat, on the first beat of a write while eight
+whole writes wait for their AW transfer, while the block is in reset or
+initializing (section 7.1), and in the two cases of section 5.4. Whole
+writes wait only while ``m_axi_awready`` is low or release writes take the
+AW channel, so with ``m_axi_awready`` and ``m_axi_wready`` high the block
+accepts payload writes of any mix of lengths at one beat per cycle without
+limit.
 
 4.3 Host Write Order
 --------------------
@@ -320,7 +325,8 @@ beat per cycle without limit.
 The W beats of all writes appear in the order of their AW transfers, without
 gaps inside a burst when ``m_axi_wready`` is high. A W beat is never
 presented before the AW transfer of its write has been presented; the two
-may be presented in the same cycle.
+may be presented in the same cycle. Up to 134 writes can have their AW
+transfers presented ahead of their W beats.
 
 The bridge must perform writes with ``m_axi_awuser`` = 0 in the order of
 their AW transfers, across all IDs. It may perform writes with
@@ -826,7 +832,11 @@ The pending-completion store protects the entry with a (72,64) SEC-DED code
 in each of eight lanes, and the queue, arm and closed fields with their own
 SEC-DED code. A single-bit error is corrected and counted. An uncorrectable
 error is counted and logged, and the completion is written with the data as
-read. A store read with errors is counted once and logged in ``ECC_LOG``: as
+read. It is written to the queue for which it was accepted, at that queue's
+producer index, and its event is decided from that queue's armed flag and
+the completion's ``cpl_arm``. The block keeps its own copy of the queue and
+arm fields, so an error in the stored fields changes no queue's context,
+index or flags. A store read with errors is counted once and logged in ``ECC_LOG``: as
 uncorrectable (bit 16 set) if any lane or the field word is uncorrectable,
 otherwise as corrected (bit 16 clear).
 

@@ -1704,3 +1704,59 @@ M9. Its own goals are given in the following table.
    * - ``nets_rerouted``
      - at most 38
      - twice the 19 nets of the dry mapping
+
+13. Release 3.0
+===============
+
+13.1 Change
+-----------
+
+Release 3.0 is release 2.1's function with three faults at the ports fixed
+in a new layout (Cupid-CQW Interface Definition, sections 4.2, 4.3, 5.1 and
+6.4). The RTL patches follow release 2.1's (``eco/errata/``), with the bench
+patch that adds their tests.
+
+* Erratum B5. In ``cqw_counters`` a slot left CREDIT at the edge after its
+  credit was loaded into the credit register, so it read idle to the
+  payload and close checks while ``crd_valid`` waited. The slot now leaves
+  CREDIT at its credit transfer. The slots credited in the last two cycles
+  are kept, so that a completion taken in the transfer cycle is code 2 and
+  moves no slot, and a response read in or just after that cycle is code 5.
+  The credit pick passes over the group of the waiting slot.
+* Erratum B6. The host port's write-order record held four writes, and the
+  payload unit lets eight whole writes wait for their AW. Short writes
+  behind a long burst filled both and held ``pay_ready`` low. The record now
+  holds 134 entries: each payload write in it keeps its last beat in the
+  128-beat staging buffer or the four-beat output queue, and at most two
+  release writes wait. Its oldest entry stands in a register of its own, so
+  the 134-way read has a whole cycle and stays off the W path.
+* Erratum B7. A release took its queue number and arm bit from the store's
+  corrected field, which an uncorrectable error makes wrong. The order unit
+  now writes each slot's queue and arm bit into unused bits of its
+  message-state word, at every append and, for a successor that becomes
+  head without a link, by a promotion. Promotions wait in three registers
+  for a free bank cycle, and an issue is held while two wait. A direct issue
+  passes the queue and arm bit that it already knows; a pick reads them with
+  the link. The context access, the event decision and the non-empty flag
+  use this copy, and the store's field is only checked, counted and
+  logged.
+
+13.2 Layout
+-----------
+
+Release 3.0 is laid out anew with release 2.0's flow, scripts and settings,
+spare groups included, in ``build/cqw-errata`` (``flow/errata.mk``). Both
+layouts come from one make template in ``flow/spares.mk``. The ECO flows of
+releases 1.1 and 2.1 are not needed by release 3.0 and are not built.
+
+13.3 Targets
+------------
+
+Release 3.0 is signed off at release 1.0's limits with its own
+configuration (``signoff/cqw-errata.toml``). Its ``[frozen]`` table starts
+from release 2.0's final DEF, whose interface release 2.1 kept, and keeps
+the ports, pin shapes, pin order and outline. Its faults take out each of
+the three fixes alone, beside those of releases 1.1 and 2.1. The bench's
+new parts must fail on release 2.1's RTL at 128 and 512 queues (``make
+errata-bench-base``) and pass on release 3.0 at both (``make errata-bench``
+and ``make errata-bench-512``).

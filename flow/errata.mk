@@ -59,6 +59,18 @@ errata-spares-check-bad-global: $(ERRATA_DIR)/4_global.def
 	@echo "errata-spares-check-bad-global: the spare input on a logic net failed as it must"
 
 # ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+.PHONY: errata-picture
+
+# Placement picture of release 3.0's final layout, cells coloured by unit
+errata-picture: $(ERRATA_DIR)/reports/8_final.png
+
+$(ERRATA_DIR)/reports/8_final.png: $(ERRATA_DIR)/8_final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@
+
+# ----------------------------------------------------------------------------
 # Sign-off of release 3.0
 # ----------------------------------------------------------------------------
 
