@@ -46,6 +46,36 @@ cqw-command,setup_slack_ns,0.027579
 cqw-command,synth_cells,74802
 cqw-command,timed_endpoints,82087
 cqw-command,wire_length_um,1.36417e+06
+cqw-errata,bench_command_release_latency,17
+cqw-errata,bench_command_release_latency_3,917
+cqw-errata,bench_command_release_latency_4,37
+cqw-errata,bench_command_release_latency_5,22
+cqw-errata,bench_command_release_latency_6,18
+cqw-errata,bench_command_release_latency_sustained,1076
+cqw-errata,bench_command_wait_cycles,26
+cqw-errata,bench_command_wait_cycles_3,26
+cqw-errata,bench_command_wait_cycles_4,26
+cqw-errata,bench_command_wait_cycles_5,24
+cqw-errata,bench_command_wait_cycles_6,20
+cqw-errata,bench_command_wait_cycles_idle,18
+cqw-errata,bench_command_wait_cycles_sustained,26
+cqw-errata,bench_kmsg_cycles,3000
+cqw-errata,bench_kmsg_even_slots_cycles,3000
+cqw-errata,bench_kmsg_one_queue_cycles,3000
+cqw-errata,bench_release_cycles,14
+cqw-errata,cell_area_um2,17650.5
+cqw-errata,core_area_um2,75875.8
+cqw-errata,die_area_um2,77576.4
+cqw-errata,excepted_endpoints,116
+cqw-errata,exceptions,15
+cqw-errata,hold_slack_ns,0.00426
+cqw-errata,max_delays_ns,13.75
+cqw-errata,period_ns,1.25
+cqw-errata,power_mw,136.373
+cqw-errata,setup_slack_ns,0.021592
+cqw-errata,synth_cells,77439
+cqw-errata,timed_endpoints,83133
+cqw-errata,wire_length_um,1.30745e+06
 cqw-hysteresis,bench_kmsg_cycles,3000
 cqw-hysteresis,bench_kmsg_even_slots_cycles,3000
 cqw-hysteresis,bench_kmsg_one_queue_cycles,3000
