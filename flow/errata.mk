@@ -32,7 +32,7 @@ $(eval $(call spare_layout,ERRATA,errata,3.0))
 # Spares
 # ----------------------------------------------------------------------------
 
-.PHONY: errata-own-spares errata-spares-check-bad errata-own-spares-global errata-spares-check-bad-global
+.PHONY: errata-own-spares errata-spares-check-bad errata-own-spares-placed errata-spares-check-bad-placed
 
 errata-own-spares: $(ERRATA_DIR)/8_final.def
 	$(check_spares) $(ERRATA_DIR)/8_final.def
@@ -46,17 +46,19 @@ errata-spares-check-bad: $(ERRATA_DIR)/8_final.def
 	grep -q '^FAIL spares: spare_g010_AO32x1_0/A1 is on net rst_n, not on a tie cell of group 010$$' $(ERRATA_DIR)/bad/spares.txt
 	@echo "errata-spares-check-bad: the spare input on a logic net failed as it must"
 
-# The spares of the stitched placement, as CI sees them before the trees
-errata-own-spares-global: $(ERRATA_DIR)/4_global.def
-	$(check_spares) $(ERRATA_DIR)/4_global.def
+# The spares of the legalized placement, as CI sees them before the trees.
+# Global placement can leave a cell in a channel of macro halos, beyond
+# reach of every group, until legalization moves it (run r29).
+errata-own-spares-placed: $(ERRATA_DIR)/5_place.def
+	$(check_spares) $(ERRATA_DIR)/5_place.def
 
-errata-spares-check-bad-global: $(ERRATA_DIR)/4_global.def
+errata-spares-check-bad-placed: $(ERRATA_DIR)/5_place.def
 	@mkdir -p $(ERRATA_DIR)/bad
 	sed -e 's/ ( spare_g010_AO32x1_0 A1 )//' -e 's/^    - rst_n ( PIN rst_n )/& ( spare_g010_AO32x1_0 A1 )/' \
-		$(ERRATA_DIR)/4_global.def > $(ERRATA_DIR)/bad/spares_logic_net_global.def
-	! $(check_spares) $(ERRATA_DIR)/bad/spares_logic_net_global.def | tee $(ERRATA_DIR)/bad/spares_global.txt
-	grep -q '^FAIL spares: spare_g010_AO32x1_0/A1 is on net rst_n, not on a tie cell of group 010$$' $(ERRATA_DIR)/bad/spares_global.txt
-	@echo "errata-spares-check-bad-global: the spare input on a logic net failed as it must"
+		$(ERRATA_DIR)/5_place.def > $(ERRATA_DIR)/bad/spares_logic_net_placed.def
+	! $(check_spares) $(ERRATA_DIR)/bad/spares_logic_net_placed.def | tee $(ERRATA_DIR)/bad/spares_placed.txt
+	grep -q '^FAIL spares: spare_g010_AO32x1_0/A1 is on net rst_n, not on a tie cell of group 010$$' $(ERRATA_DIR)/bad/spares_placed.txt
+	@echo "errata-spares-check-bad-placed: the spare input on a logic net failed as it must"
 
 # ----------------------------------------------------------------------------
 # Picture

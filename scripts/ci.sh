@@ -45,11 +45,11 @@ sources=$?
 patched_benches=$!
 
 # Release 3.0's flow through the spare stage and the stitched chains, its
-# spares, the equivalence of that netlist with the patched RTL and the
-# early constraint check
+# spares after legalization, the equivalence of the stitched netlist with
+# the patched RTL and the early constraint check
 step flow make errata-ci-flow
-step spares make errata-own-spares-global
-step spares-check-rejects-bad-input make errata-spares-check-bad-global
+step spares make errata-own-spares-placed
+step spares-check-rejects-bad-input make errata-spares-check-bad-placed
 step equiv make errata-equiv
 step early make errata-early
 
