@@ -581,8 +581,9 @@ fix and the test or run that covers it.
        staging can hold, so AWs leave as soon as they are offered.
      - stress run, part payload_rate (three patterns of 3,000 beats),
        which must fail on release 2.1's RTL; planted fault order_depth.
-     - closed in release 3.0 (runs r29 and r30); open on releases 1.0 to
-       2.1
+     - closed in release 3.0 (runs r29 and r30), where the fix makes bench
+       run cut_access fail at seeds 6 and 10 of the regression (run r30);
+       open on releases 1.0 to 2.1
    * - B7
      - An uncorrectable error in the store's queue field sends the
        completion to another queue's ring, moves that queue's index and

@@ -1759,4 +1759,5 @@ the ports, pin shapes, pin order and outline. Its faults take out each of
 the three fixes alone, beside those of releases 1.1 and 2.1. The bench's
 new parts must fail on release 2.1's RTL at 128 and 512 queues (``make
 errata-bench-base``) and pass on release 3.0 at both (``make errata-bench``
-and ``make errata-bench-512``).
+and ``make errata-bench-512``). The new parts make the twelve runs take
+about 45 seconds under sign-off, over the 40 of section 9.1.

@@ -192,7 +192,7 @@ the sensor's views, the self-checking testbench with its reference model,
 coverage and mutants, the constraints of both modes, the flow from
 synthesis through an ECO stage to GDS, the hand-off views, the whole
 sign-off and the project's own checks. Its open items stand beside every
-later release and are listed in section 5.
+later release and are listed in section 6.
 
 2. Release 1.1
 ==============
@@ -839,7 +839,193 @@ Release 2.1 changes the metal layers only, so erratum B2 stays.
 * Nothing else: run r28's clean-checkout ``make signoff`` passed release
   2.1's release bars and every release's sign-off and own checks.
 
-5. Open Items of Every Release
+5. Release 3.0
+==============
+
+Release 3.0 fixes errata B5, B6 and B7 at the ports in a new layout made
+with release 2.0's flow, scripts and settings, spare groups included
+(Cupid-CQW Specification, section 13). B6's fix adds a 134-entry record of
+write order that the spares cannot hold, so the release is not a metal
+change.
+
+* Erratum B5. A slot whose credit waits reads released (``S_STATUS`` 3) to
+  every check until its credit transfer: a payload write to it is code 1
+  and a completion code 2, and it is credited once.
+* Erratum B6. Payload writes of any mix of lengths 1 to 64 are taken at one
+  beat per cycle with ``m_axi_awready`` and ``m_axi_wready`` high.
+* Erratum B7. A completion whose stored queue or arm field is
+  uncorrectable is written to its own queue at that queue's producer
+  index, and no other queue changes.
+
+5.1 Configuration and Layout Flow
+---------------------------------
+
+The following table gives the inputs of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - File
+   * - Sign-off configuration
+     - ``signoff/cqw-errata.toml``
+   * - Design description
+     - ``designs/cqw-errata.json``
+   * - Patches of the RTL and bench
+     - ``eco/hysteresis/``, ``eco/command/``, then ``eco/errata/``
+       (``rtl_credit.patch`` for B5, ``rtl_queue.patch`` for B7,
+       ``rtl_rate.patch`` for B6, ``tb.patch``)
+   * - Layout flow
+     - ``flow/errata.mk`` with the template of ``flow/spares.mk``, release
+       2.0's scripts and settings
+
+``make errata-src`` builds the patched copy of the sources in
+``build/cqw-errata``, and ``make errata-gds`` every stage to the GDS with
+eight threads. The configuration's ``[frozen]`` table keeps ``ports``,
+``pins``, ``pin_order`` and ``outline`` from release 2.0's final DEF, which
+release 2.1 kept. Its faults take out each of the three fixes alone
+(``credit_transfer``, ``order_depth``, ``queue_copy``), beside the five of
+release 2.1.
+
+.. figure:: ../runs/r29_final.png
+   :width: 600px
+
+   Routed layout of release 3.0, run r29.
+
+5.2 Tests of the Errata
+-----------------------
+
+The bench keeps its twelve runs, and the new cases are parts of two of
+them, each of which ``+part=NAME`` runs alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, part
+     - Cases
+   * - ``errors``, ``credit_wait``
+     - Fourteen cases with ``crd_ready`` held low: a payload write (nine
+       cases) or a completion to another queue with ``cpl_arm`` 1 (four)
+       on the waiting slot, from 2 cycles before ``crd_valid`` rises to 150
+       cycles into the wait, on slots 0, 511, 461 and others, and three
+       slots waiting at once. The error code, ``ERR_LOG``, ``S_STATUS``,
+       the single credit and the slot's next message are checked.
+   * - ``errors``, ``field_error``
+     - Double flips at ``ECC_INJECT`` positions 576, 578, 580 (with an
+       event), 582 and 584, and at 512 queues two more on queues 300 and
+       341. The completion is written at its queue's index with its entry,
+       the next completion follows, and every queue that the flipped bits
+       could name keeps its context, index and flags.
+   * - ``stress``, ``payload_rate``
+     - Payload writes alone after the random traffic: a 64-beat write then
+       twelve one-beat writes, runs of 9 to 40 one-beat writes behind each
+       64-beat write, and random lengths 1 to 64, each over 3,000 beats,
+       with ``pay_ready`` and W checked on every cycle.
+
+``make errata-bench-base`` runs the three parts on release 2.1's RTL with
+release 3.0's bench, at 128 and 512 queues, and requires each to fail. On
+release 2.1 the credit part issued the write to slot 461 and logged code 5
+(``ERR_LOG`` 0x81CD0005), the rate part took a beat in 3,040 of 5,359
+offered cycles, and the field part wrote slot 364's completion to host
+address 0 and moved queue 86's index. ``make errata-bench`` and ``make
+errata-bench-512`` run every run of release 3.0 at 128 and 512 queues. The
+bench reads the core's ``NUM_QUEUES`` from ``PARAM``, and command_wait's
+check of a refused queue number runs only below 512.
+
+5.3 Sign-off
+------------
+
+Release 3.0's whole sign-off of commit 2669316's sources, with
+``--record``, ended ``SIGNOFF PASS cqw-errata: 31 passed; not applicable:
+antenna, levels, record`` and wrote its 30 figures to the run record (run
+r29). Its own checks passed, 0 of 7 failed: the six of every release and
+the spare check (106 groups, worst reach 24.68 um). The following table
+gives its targets against its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bound
+     - Measured
+     - Source
+   * - Ports, pin shapes, pin order, outline
+     - release 2.0's
+     - 0 changes in each of the four items
+     - sign-off frozen
+   * - Setup at SS / hold at SS, TT, FF
+     - slack at least 0
+     - +21.6 ps / +23.7, +12.0, +4.3 ps
+     - sign-off slack
+   * - Utilization at placement
+     - 52% +- 3
+     - 53.5%
+     - own check utilization
+   * - Planted faults (releases 1.1 and 2.1's five, each of B5 to B7's
+       fixes out)
+     - each caught
+     - 8 of 8
+     - sign-off faults
+   * - Payload writes of lengths 1 to 64
+     - one beat per cycle
+     - every offered beat taken, W busy every cycle
+     - bench (stress, payload_rate)
+   * - Sustained rate, release latency, queue command
+     - 3,000 cycles, 15, 26
+     - 3,000, 14, 26
+     - bench
+   * - Timing model of the block
+     - within 5% or 10 ps of flat timing
+     - 0.89 ps at most over 72 ports
+     - ``make errata-views-compare``
+
+The bench's twelve runs took 45 s under sign-off, over the 40 s of the
+Cupid-CQW Specification, section 9.1, because of the new parts; sign-off
+notes that this slows its gate-level and mutant runs, which passed. In run r30, ``make signoff`` from a clean checkout of commit 4940f15
+rebuilt the same final DEF, passed the release bars (``SIGNOFF PASS
+cqw-errata: 32 passed``, ``record`` 32 of 32) and its own checks again.
+
+5.4 Open Items
+--------------
+
+* Erratum B2 stays: its fix is not among the errata that release 3.0
+  takes.
+* The seed regression fails bench run cut_access at seeds 6 and 10 of 20
+  on release 3.0, which pass on release 2.1 (run r30). Both stop in the
+  run's first case, a control reset during traffic, which waits for a
+  cycle with beats, completions and a credit under way: at both seeds none
+  came within the bench's 1,792 cycles, and at seed 10 the credits had
+  also stopped 52 cycles before the reset. With erratum B6's fix taken out the
+  two seeds pass. The fix lets payload AWs run up to 134 writes ahead of
+  their W beats, and W beats follow AW order, so under payload traffic a
+  completion's W beat, and the credit after its response, wait behind the
+  payload writes granted before it. The release latency, measured to the
+  completion's AW, is unchanged. The failing runs stay in the regression
+  as a miss; whether the completion's W beat needs a bound, or the bench's
+  wait a derived figure, is open.
+* Hold at FF is +4.3 ps, on a scan path between two staging registers
+  (``write_beat[133]`` to ``skid_beat[200]``).
+* The order unit's third promotion register was never needed in
+  simulation (at most two waited). It rests on an argument over the
+  cycles of the message-state banks and an assertion, not on a proof, and
+  sign-off's mutant 97, which stops its load, survives the bench (run
+  r29). A test that fills it, or a proof that it is never needed, is owed.
+* Sign-off's mutants 101 and 104 survive as on earlier releases; ``make
+  mutant-proofs`` proves them on release 1.0's RTL and was not run again
+  on release 3.0's changed counters and order unit.
+* ``S_STATUS`` can read 3 for up to two cycles after a slot's credit
+  transfer, because a query reads the state through the count pipeline
+  with the credits of the last two cycles.
+* After a reset or a pause, W idles while the first long write arrives
+  behind too little backlog (up to about 68 cycles), since a payload AW
+  leaves only after the write's last beat.
+* Cases 4 to 6 and 12 of ``credit_wait`` and the random-length pattern of
+  ``payload_rate`` also pass on release 2.1: they guard the fixes rather
+  than show the faults. The position of the sweep around ``crd_valid`` is
+  printed and not asserted, double flips of the closed bit (586) are not
+  tested, and the rate check ends at the last payload beat.
+
+6. Open Items of Every Release
 ==============================
 
 The following items stand beside every release.
@@ -876,68 +1062,68 @@ The following weaknesses remain in the bench.
   releases must keep releases at least six cycles apart while a command is
   outstanding (Cupid-CQW Interface Definition, section 6.3). Release 2.1
   fixes it (section 4.3).
-* ``pay_ready`` also falls while eight payload writes wait for their AW,
-  which the interface definition does not state.
+* Errata B5 to B7 on releases 1.0 to 2.1: a slot whose credit waits
+  reads idle, short payload writes behind a long one cut the host port's
+  rate, and an uncorrectable queue field sends a completion to another
+  queue. Release 3.0's bench shows each on release 2.1's RTL, and release
+  3.0 fixes them (section 5).
 * The bench's wait for traffic before a reset is bounded at 1,792 cycles,
   a figure that is not derived. A run that reaches it fails. The longest
-  wait at seeds 1 to 20 was 647 cycles.
+  wait at seeds 1 to 20 was 647 cycles on release 2.1, and on release 3.0
+  run cut_access reaches it at seeds 6 and 10 (section 5.4).
 * The regression runs in the simulator of the default runs. Verilator ran
   seven runs at seed 1.
 
-6. Sign-off and Continuous Integration
+7. Sign-off and Continuous Integration
 ======================================
 
-6.1 Sign-off of Every Release
------------------------------
+7.1 Sign-off
+------------
 
-``make signoff`` builds every stage of releases 1.0 to 2.1 from a clean
-checkout: release 2.0's build and then release 2.1's metal ECO with eight
-threads, beside the seed regression at seeds 1 to 20 on the four releases'
-descriptions and the builds of releases 1.0 and 1.1 with six, the counts
-that each release's recorded layout was built with. It then runs the whole
-``signoff`` run of releases 2.1, 2.0, 1.1 and 1.0, one at a time with ten
-cores (``SIGNOFF_JOBS``), and starts each release's own checks beside the
-next release's sign-off, so no cores stand idle while they run. It ends by
-checking that releases 1.0, 1.1 and 2.0 rebuilt as in runs r21 and r24.
-Logs are written to ``build/signoff``. With three releases it took 2 h 38
-min from a clean checkout in run r25. ``SIGNOFF_ARGS`` passes options such
-as ``--record`` to every release's run, and ``SPARES_SIGNOFF_ARGS`` and
-``COMMAND_SIGNOFF_ARGS`` to release 2.0's or 2.1's alone.
-With four releases it took 2 h 54 min 57 s from a clean checkout of
-commit 47b1882 in run r28, every release ending ``SIGNOFF PASS`` with its
-own checks passed and release 2.1 under its release bars
-(``COMMAND_SIGNOFF_ARGS=--release``).
+``make signoff`` builds release 3.0 and release 2.0 from a clean checkout
+with eight threads each, side by side with the seed regression at seeds 1
+to 20 on the five releases' descriptions, and checks that release 2.0's
+final DEF equals run r24's, since it is release 3.0's frozen reference. It
+then runs release 3.0's whole ``signoff`` run with ten cores
+(``SIGNOFF_JOBS``) and its own checks. Logs are written to
+``build/signoff``. ``ERRATA_SIGNOFF_ARGS`` passes options such as
+``--record`` or ``--release`` to the sign-off run. From a clean checkout of commit 4940f15 it took 1 h 21 min 33 s in run
+r30: both layouts rebuilt as in runs r29 and r24, release 3.0 ended
+``SIGNOFF PASS`` under its release bars with its own checks passed, and the
+regression passed 1,198 of 1,200 runs, so the command ended with an error
+(section 5.4).
 
-6.2 Continuous Integration
+Releases 1.0 to 2.1 are built and signed off by ``make signoff`` at commit
+ba20800, which took 2 h 54 min 57 s from a clean checkout in run r28, every
+release ending ``SIGNOFF PASS`` with its own checks passed. The ECO flows of
+releases 1.1 and 2.1 (``flow/hysteresis.mk``, ``flow/command.mk`` and their
+scripts) stay in the tree for that commit and are not included by the
+Makefile.
+
+7.2 Continuous Integration
 --------------------------
 
 ``make ci`` runs the bench with its design rules, coverage and mutants
-under ``signoff`` on release 1.0's RTL, the benches of releases 1.1, 2.0
-and 2.1 on their patched sources, release 2.0's flow through the spare stage
-and the stitched chains with its checks, the spare check and its
+under ``signoff`` on release 1.0's RTL, the benches of releases 1.1, 2.0,
+2.1 and 3.0 on their patched sources, release 3.0's flow through the spare
+stage and the stitched chains with its checks, the spare check and its
 rejection of a bad input, the equivalence of that netlist with the patched
 RTL and the early constraint check, every bench run at seeds 1 to 5 on the
-four releases' descriptions, the floorplan check's and the pin-order
+five releases' descriptions, the floorplan check's and the pin-order
 generator's rejection of their bad inputs, and the proofs of the two
 surviving mutants with their rejection of bad inputs. ``make signoff``
-runs ``make regress`` at seeds 1 to 20 instead, which takes 6 to 11
-minutes and would take CI past 20. Release 1.0's flow through global
-placement, its equivalence and early check moved from CI to ``make
-signoff``, which builds and signs off release 1.0 whole, equivalence
-included.
+runs ``make regress`` at seeds 1 to 20 instead. CI's twelve steps passed in 15 min 36 s in a
+rehearsal with an empty HOME on a clean checkout of commit 23adfe6, beside
+run r30's sign-off on ten cores. A rehearsal of the commit before it,
+4940f15, failed the spare check and its bad input, which then read the
+stitched global placement (run r29's record, section 4).
 
-CI's twelve steps passed in 12 min 48 s in a rehearsal with an empty HOME
-on a clean checkout of commit 965de6c beside a six-thread layout build (an
-earlier rehearsal at commit 9ee127f took 21 minutes). Later commits
-changed documents only. With release 2.1's bench and its description at
-seeds 1 to 5 (240 regression runs), the twelve steps passed in 12 min 47 s
-in a rehearsal with an empty HOME on a clean checkout of commit 47b1882,
-beside the builds of run r28 on sixteen threads.
-
-6.3 Make Targets of Each Release
+7.3 Make Targets of Each Release
 --------------------------------
 
 The following table gives the targets that build and check one release.
+The targets of releases 1.1 and 2.1 other than their patched sources run
+at commit ba20800.
 
 .. list-table::
    :header-rows: 1
@@ -965,8 +1151,9 @@ The following table gives the targets that build and check one release.
    * - ``make signoff-spares``, ``make spares-own-checks``
      - release 2.0's whole sign-off, its own checks and the spare check
    * - ``make spare-map``, ``make spare-mix``
-     - release 1.1's patch mapped onto the spares near the control unit;
-       the table of the netlist's cell types beside the group's mix
+     - release 1.1's patch mapped onto the spares near the control unit (at
+       commit ba20800); the table of the netlist's cell types beside the
+       group's mix
    * - ``make command-src``, ``make command-base-src``
      - release 2.1: the patched copy of the sources, and release 2.0's
        function with release 2.1's bench alone
@@ -987,12 +1174,28 @@ The following table gives the targets that build and check one release.
        the spare and chain checks on their bad inputs
    * - ``make command-views``, ``make command-views-compare``
      - release 2.1's hand-off views, and its slow model against flat timing
+   * - ``make errata-src``, ``make errata-gds``, ``make errata-picture``
+     - release 3.0: its patched sources, every stage to the GDS in
+       ``build/cqw-errata``, and the layout picture
+   * - ``make signoff-errata``, ``make errata-own-checks``
+     - release 3.0's whole sign-off, its own checks and the spare check
+   * - ``make errata-ci-flow``, ``make errata-equiv``, ``make errata-early``
+     - release 3.0's flow through the spare stage with its checks, the
+       netlist after that stage against the patched RTL, the early check
+   * - ``make errata-bench``, ``make errata-bench-512``, ``make
+       errata-bench-base``
+     - release 3.0's bench at 128 and 512 queues, and its new parts on
+       release 2.1's RTL, where each must fail
+   * - ``make errata-views``, ``make errata-views-compare``, ``make
+       errata-views-same``
+     - release 3.0's hand-off views, its slow model against flat timing,
+       and its LEF and pin order against release 1.0's
    * - ``make views``
-     - hand-off views of releases 1.0, 1.1 and 2.0: GDS, LEF, Liberty and
+     - hand-off views of releases 1.0, 2.0 and 3.0: GDS, LEF, Liberty and
        SPEF per corner, netlist, SDC per mode; the LEF and pin order of
-       releases 1.1 and 2.0 compared with release 1.0's
+       releases 2.0 and 3.0 compared with release 1.0's
    * - ``make views-compare``
-     - the slow timing model against flat timing of each routed block, all
-       three releases
+     - the slow timing model against flat timing of each routed block,
+       releases 1.0, 2.0 and 3.0
    * - ``make pin-order``
      - ``doc/pin_order.rst`` from the final DEF

@@ -321,3 +321,29 @@ standard cells, taps and macros.
      - 0
      - 43,002
      - ``r28_release21.rst``
+   * - r29
+     - release 3.0, errata B5 to B7 fixed, new layout
+     - the new bench parts failing on release 2.1 at 128 and 512 queues;
+       the flow template proved on release 2.0 and a trial; release 3.0
+       to GDS and its whole sign-off with record rows, SIGNOFF PASS, own
+       checks passed
+     - +21.6
+     - 0
+     - 4.3
+     - 15 gcell edges
+     - 0
+     - 43,541
+     - ``r29_release30.rst``
+   * - r30
+     - release 3.0
+     - clean-checkout ``make signoff`` of 4940f15 in 1 h 22 min: DEFs of
+       releases 3.0 and 2.0 unchanged, SIGNOFF PASS under the release bars,
+       own checks passed; regression 1,198 of 1,200 (cut_access at seeds 6
+       and 10 on release 3.0)
+     - +21.6
+     - 0
+     - 4.3
+     - n/a (same route as r29)
+     - 0
+     - 43,541
+     - ``r30_make_signoff.rst``
