@@ -314,10 +314,10 @@ behind the one presented on the AW channel. ``pay_ready`` is low when the
 staging buffer cannot take a beat, on the first beat of a write while eight
 whole writes wait for their AW transfer, while the block is in reset or
 initializing (section 7.1), and in the two cases of section 5.4. Whole
-writes wait only while ``m_axi_awready`` is low or release writes take the
-AW channel, so with ``m_axi_awready`` and ``m_axi_wready`` high the block
-accepts payload writes of any mix of lengths at one beat per cycle without
-limit.
+writes wait only while ``m_axi_awready`` is low or release writes take or
+wait for the AW channel (section 4.3), so with ``m_axi_awready`` and
+``m_axi_wready`` high the block accepts payload writes of any mix of lengths
+at one beat per cycle without limit.
 
 4.3 Host Write Order
 --------------------
@@ -326,7 +326,16 @@ The W beats of all writes appear in the order of their AW transfers, without
 gaps inside a burst when ``m_axi_wready`` is high. A W beat is never
 presented before the AW transfer of its write has been presented; the two
 may be presented in the same cycle. Up to 134 writes can have their AW
-transfers presented ahead of their W beats.
+transfers presented ahead of their W beats, at most two of them release
+writes.
+
+When payload and release writes both wait, the AW channel takes them
+alternately, one whole write each. While two release writes wait for their
+W beats, no payload AW transfer is presented ahead of a third release
+write that waits. The beat of a release write therefore follows only the
+writes whose beats were waiting when the release write reached the host
+port, the release writes ahead of it, and one payload write beside each of
+those.
 
 The bridge must perform writes with ``m_axi_awuser`` = 0 in the order of
 their AW transfers, across all IDs. It may perform writes with

@@ -1729,7 +1729,12 @@ patch that adds their tests.
   holds 134 entries: each payload write in it keeps its last beat in the
   128-beat staging buffer or the four-beat output queue, and at most two
   release writes wait. Its oldest entry stands in a register of its own, so
-  the 134-way read has a whole cycle and stays off the W path.
+  the 134-way read has a whole cycle and stays off the W path. While two
+  release writes wait for their beats and a third waits for its AW, payload
+  AWs are held. Without that hold, payload writes granted meanwhile put the
+  whole staging buffer behind each pair of release writes, and under a
+  payload stream the completions fell far behind (one in 65 cycles
+  instead of one beside each payload write).
 * Erratum B7. A release took its queue number and arm bit from the store's
   corrected field, which an uncorrectable error makes wrong. The order unit
   now writes each slot's queue and arm bit into unused bits of its

@@ -224,3 +224,10 @@ fails = "bench"
 name  = "order_depth"
 patch = "tests/faults/errata_rate.patch"
 fails = "bench"
+
+# Payload AWs no longer held while a release write waits for a beat place:
+# release writes fall behind the payload stream.
+[[fault]]
+name  = "release_share"
+patch = "tests/faults/errata_release_share.patch"
+fails = "bench"

@@ -12,7 +12,7 @@
  
      // ========================================================================
      // Address channel
-@@ -66,7 +69,7 @@
+@@ -66,10 +69,11 @@
      logic       aw_valid_reg;
      logic       aw_taken;
      logic       aw_free;
@@ -21,16 +21,31 @@
      logic [1:0] release_count;
      logic       order_room;
      logic       release_room;
-@@ -81,7 +84,7 @@
++    logic       release_waits;
+     logic       payload_request;
+     logic       release_request;
+     logic       release_turn;
+@@ -81,12 +85,16 @@
      assign aw_free       = ~aw_valid_reg | aw_taken;
  
      // A release write also needs a place for its beat
 -    assign order_room      = (order_count != 3'(ORDER_DEPTH));
 +    assign order_room      = (order_count != 8'(ORDER_DEPTH));
      assign release_room    = (release_count != 2'd2);
-     assign payload_request = pay_aw_valid & aw_free & order_room;
+-    assign payload_request = pay_aw_valid & aw_free & order_room;
++    assign release_waits   = rel_aw_valid & ~release_room;
++    assign payload_request = pay_aw_valid & aw_free & order_room & ~release_waits;
      assign release_request = rel_aw_valid & aw_free & order_room & release_room;
-@@ -127,8 +130,14 @@
+ 
+-    // Whole writes alternate when both sources wait
++    // Whole writes alternate when both sources wait. A release write that
++    // waits for a beat place holds back payload AWs, or payload writes
++    // granted meanwhile would put up to the whole staging buffer ahead of
++    // each pair of release beats.
+     assign grant_release = release_request & (release_turn | ~payload_request);
+     assign grant_payload = payload_request & ~grant_release;
+     assign pay_aw_ready  = grant_payload;
+@@ -127,8 +135,14 @@
      // One entry per granted write whose W beats are not all loaded:
      // 1 for a release write, 0 for a payload write.
      logic             order_source [ORDER_DEPTH];
@@ -47,7 +62,7 @@
      logic             order_empty;
      logic             order_push;
      logic             order_pop;
-@@ -147,12 +156,12 @@
+@@ -147,12 +161,12 @@
      logic [511:0]     release_data [2];
      logic [63:0]      release_strb [2];
  
@@ -63,7 +78,7 @@
  
      assign m_axi_wvalid = w_valid_reg & reset_async_n;
      assign w_taken      = w_valid_reg & m_axi_wready;
-@@ -167,27 +176,57 @@
+@@ -167,27 +181,57 @@
      assign release_push = grant_release & ~(order_empty & take_release);
      assign release_pop  = ~order_empty & take_release;
  

@@ -14,7 +14,7 @@
          .clk            (clk),
          .rst_n          (rst_n),
          .ctl_clk        (ctl_clk),
-@@ -323,6 +329,25 @@
+@@ -323,6 +329,28 @@
          end
      end
  
@@ -23,6 +23,9 @@
 +    // ========================================================================
 +
 +    always @(posedge clk) begin
++        if (m_axi_wvalid === 1'b1 && m_axi_wready === 1'b1) begin
++            w_beats_taken++;
++        end
 +        if (rate_watch && rst_n === 1'b1) begin
 +            if (pay_valid === 1'b1 && pay_ready !== 1'b1) begin
 +                pay_refused_cycles.push_back(cycle);
@@ -57,7 +60,7 @@
      localparam logic [11:0] REG_ID          = 12'h000;
      localparam logic [11:0] REG_PARAM       = 12'h004;
      localparam logic [11:0] REG_STATUS      = 12'h008;
-@@ -116,6 +124,17 @@
+@@ -116,6 +124,18 @@
      longint unsigned last_cpl_cycle    = 0;
      longint unsigned last_credit_cycle = 0;
  
@@ -68,6 +71,7 @@
 +    // Edges at which a payload beat was offered and not taken, and at
 +    // which W carried no beat, kept while rate_watch is set
 +    bit              rate_watch = 0;
++    longint unsigned w_beats_taken = 0;
 +    longint unsigned pay_refused_cycles [$];
 +    longint unsigned w_idle_cycles [$];
 +    longint unsigned w_first_cycle = 0;
@@ -75,7 +79,7 @@
      // ========================================================================
      // Trace of the control port
      // ========================================================================
-@@ -234,6 +253,7 @@
+@@ -234,6 +254,7 @@
          bit          performed;
          bit          responded;
          int          beats_accepted;
@@ -83,7 +87,7 @@
      endclass
  
      class message;
-@@ -797,7 +817,8 @@
+@@ -797,7 +818,8 @@
              if (write.judged) begin
                  return;
              end
@@ -535,7 +539,7 @@
          reg_write(REG_Q_SELECT, 3);
          reg_expect_resp(REG_Q_COMMAND, 0, 4'hF, RESP_SLVERR);
          reg_expect_resp(REG_Q_COMMAND, 6, 4'hF, RESP_SLVERR);
-@@ -3362,26 +3754,168 @@
+@@ -3362,26 +3754,273 @@
      endtask
  
      // ========================================================================
@@ -670,6 +674,105 @@
 +    endtask
 +
 +    // ========================================================================
++    // Release writes beside a payload stream
++    // ========================================================================
++
++    // One-beat payload writes offered on every cycle while W is ready in
++    // half the cycles, so staging stays full, and sixteen completions
++    // without payload to four unarmed queues. The W beats taken between a
++    // completion's acceptance and its AW are those of the 134 writes that
++    // the write-order record can hold, those granted during the 15 cycles
++    // of release latency, and for each earlier completion its own beat and
++    // the payload write that alternates with it.
++    localparam int RELEASE_SHARE_COUNT = 16;
++    localparam int RELEASE_SHARE_LIMIT = 134 + 15 + 2 * RELEASE_SHARE_COUNT;
++
++    task automatic release_share(int queue_list [$]);
++        message          open_messages [$];
++        message          side_messages [$];
++        longint unsigned accepted_beats [$];
++        longint unsigned written_beats [$];
++        int              written = 0;
++        int              worst   = 0;
++
++        wait_idle(20000);
++        bridge_fixed(0, 1);
++        bridge_reorder  = 1;
++        perform_max     = 9;
++        response_max    = 10;
++        w_stall_pct     = 50;
++        aw_stall_until  = 0;
++        w_stall_until   = 0;
++        crd_stall_until = 0;
++        for (int i = 1; i <= 4; i++) begin
++            setup_queue(queue_list[i], ring_base(queue_list[i], 0), 6, 16'(model::rand32()), 1, 0);
++        end
++        for (int i = 0; i < 16; i++) begin
++            int     slot;
++            message msg;
++            get_slot(0, 1, slot);
++            msg = model::new_message(slot, queue_list[0], 0);
++            model::claim_slot(msg);
++            open_messages.push_back(msg);
++        end
++
++        for (int i = 0; i < 3000; i++) begin
++            model::send_write(model::add_write(open_messages[i % 16], 1, 0));
++        end
++        wait_cycles(600);
++        for (int i = 0; i < RELEASE_SHARE_COUNT; i++) begin
++            int     slot;
++            message msg;
++            get_slot(0, 1, slot);
++            msg = model::new_message(slot, queue_list[1 + i % 4], 0);
++            model::claim_slot(msg);
++            model::send_completion(msg, 0);
++            side_messages.push_back(msg);
++            accepted_beats.push_back(0);
++            written_beats.push_back(0);
++        end
++
++        // The models move at the edge, so the counts are read a tenth of a
++        // cycle after it.
++        for (int waited = 0; written < RELEASE_SHARE_COUNT && waited < 20000; waited++) begin
++            @(core_edge);
++            #(period_ns * 0.1);
++            foreach (side_messages[i]) begin
++                if (side_messages[i].cpl_accepted && accepted_beats[i] == 0) begin
++                    accepted_beats[i] = w_beats_taken;
++                end
++                if (side_messages[i].released && written_beats[i] == 0) begin
++                    written_beats[i] = w_beats_taken;
++                    written++;
++                end
++            end
++        end
++        foreach (side_messages[i]) begin
++            int beats = int'(written_beats[i] - accepted_beats[i]);
++            if (!side_messages[i].released) begin
++                model::fail($sformatf("release share: completion of slot %0d not written", side_messages[i].slot));
++            end else if (beats > RELEASE_SHARE_LIMIT) begin
++                model::fail($sformatf("release share: completion of slot %0d written after %0d W beats beside a payload stream, limit %0d",
++                                      side_messages[i].slot, beats, RELEASE_SHARE_LIMIT));
++            end
++            if (beats > worst) begin
++                worst = beats;
++            end
++        end
++        model::note($sformatf("release share: completion writes at most %0d W beats after acceptance", worst));
++        if (model::payload_waiting() == 0) begin
++            model::fail("release share: the payload stream ended before the last completion write");
++        end
++
++        wait_transport_idle(20000);
++        w_stall_pct = 0;
++        foreach (open_messages[i]) begin
++            model::send_completion(open_messages[i], 0);
++        end
++        wait_idle(20000);
++    endtask
++
++    // ========================================================================
      // Random stress
      // ========================================================================
  
@@ -695,7 +798,8 @@
 -        random_traffic(messages, queue_list, 5, 25, 30, 40);
 -        stop_background_threads();
 +
-+        // +part=payload_rate runs the rate sequences alone
++        // +part=payload_rate runs the rate sequences alone, and
++        // +part=release_share the release writes beside a payload stream
 +        if (part == "") begin
 +            bridge_random(model::rand_range(4, 40), model::rand_range(5, 40));
 +            fork
@@ -707,10 +811,15 @@
 +            stop_background_threads();
 +        end else if (part == "payload_rate") begin
 +            void'($value$plusargs("case=%d", part_case));
-+        end else begin
++        end else if (part != "release_share") begin
 +            model::fail($sformatf("stress has no part %s", part));
 +        end
-+        payload_rate_cases(queue_list);
++        if (part != "release_share") begin
++            payload_rate_cases(queue_list);
++        end
++        if (part != "payload_rate") begin
++            release_share(queue_list);
++        end
          final_checks();
      endtask
  
