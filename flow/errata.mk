@@ -100,3 +100,46 @@ errata-own-checks:
 	$(MAKE) --no-print-directory own-checks FINAL_DEF=$(ERRATA_DIR)/8_final.def \
 		STITCHED_NETLIST=$(ERRATA_DIR)/8_final.v UTILIZATION_DEF=$(ERRATA_DIR)/5_place.def \
 		SIGNOFF_OUT=$(ERRATA_SIGNOFF_OUT) OWN_DIR=$(ERRATA_OWN_DIR) OWN_CHECKS="$(OWN_CHECKS) errata-own-spares"
+
+# ----------------------------------------------------------------------------
+# Proofs of the surviving mutants on release 3.0
+# ----------------------------------------------------------------------------
+
+ERRATA_PROOF_DIR = $(PROOF_DIR)/errata
+ERRATA_PROOFS    = errata_counters_write errata_order_link release_issue
+
+.PHONY: errata-mutant-proofs errata-mutant-proofs-bad
+
+errata-mutant-proofs: errata-src
+	@mkdir -p $(ERRATA_PROOF_DIR)
+	@failed=0; \
+	for proof in $(ERRATA_PROOFS); do \
+		PROOF_RTL=$(ERRATA_SRC)/rtl tests/formal/run.sh $$proof $(abspath $(ERRATA_PROOF_DIR))/$$proof \
+			> $(ERRATA_PROOF_DIR)/$$proof.txt 2>&1 || failed=$$((failed + 1)); \
+		tail -n 1 $(ERRATA_PROOF_DIR)/$$proof.txt; \
+	done; \
+	echo "errata-mutant-proofs: $$failed of $(words $(ERRATA_PROOFS)) not proved"; \
+	[ $$failed -eq 0 ]
+
+# The counters proof must fail once the mutant's copy loses the sweep's
+# writes. The link proof must find a trace when it asks the same of the
+# second entry, which is needed, and when its assumption on appends of
+# linked slots is dropped.
+errata-mutant-proofs-bad: errata-src
+	@mkdir -p $(ERRATA_PROOF_DIR)/bad
+	! PROOF_RTL=$(ERRATA_SRC)/rtl tests/formal/run.sh errata_counters_write \
+		$(abspath $(ERRATA_PROOF_DIR))/bad/errata_counters_write "MUTANT_SWEEP_WRITE=1'b0" \
+		| tee $(ERRATA_PROOF_DIR)/bad/errata_counters_write.txt
+	grep -q 'DONE (FAIL' $(ERRATA_PROOF_DIR)/bad/errata_counters_write/sby.log
+	! PROOF_RTL=$(ERRATA_SRC)/rtl tests/formal/run.sh errata_order_link \
+		$(abspath $(ERRATA_PROOF_DIR))/bad/errata_order_link CHECK_SECOND_ENTRY=1 \
+		| tee $(ERRATA_PROOF_DIR)/bad/errata_order_link.txt
+	! PROOF_RTL=$(ERRATA_SRC)/rtl tests/formal/run.sh --bmc 14 errata_order_link \
+		$(abspath $(ERRATA_PROOF_DIR))/bad/errata_order_link_trace CHECK_SECOND_ENTRY=1 \
+		| tee $(ERRATA_PROOF_DIR)/bad/errata_order_link_trace.txt
+	grep -q 'DONE (FAIL' $(ERRATA_PROOF_DIR)/bad/errata_order_link_trace/sby.log
+	! PROOF_RTL=$(ERRATA_SRC)/rtl tests/formal/run.sh --bmc 14 errata_order_link \
+		$(abspath $(ERRATA_PROOF_DIR))/bad/errata_order_link_append ALLOW_LINKED_APPEND=1 \
+		| tee $(ERRATA_PROOF_DIR)/bad/errata_order_link_append.txt
+	grep -q 'DONE (FAIL' $(ERRATA_PROOF_DIR)/bad/errata_order_link_append/sby.log
+	@echo "errata-mutant-proofs-bad: every bad input failed as it must"

@@ -44,6 +44,16 @@ sources=$?
 } > build/ci-patched-benches.log 2>&1 &
 patched_benches=$!
 
+# Proofs of release 3.0's surviving mutants on its patched RTL, and their
+# bad inputs, also beside the flow
+{
+    make errata-mutant-proofs
+    echo "proofs $?"
+    make errata-mutant-proofs-bad
+    echo "bad inputs $?"
+} > build/ci-errata-proofs.log 2>&1 &
+errata_proofs=$!
+
 # Release 3.0's flow through the spare stage and the stitched chains, its
 # spares after legalization, the equivalence of the stitched netlist with
 # the patched RTL and the early constraint check
@@ -70,6 +80,13 @@ patched_benches() {
         && [ "$(grep -c '^SIGNOFF PARTIAL' build/ci-patched-benches.log)" -eq 4 ]
 }
 step patched-benches patched_benches
+
+errata_proofs() {
+    wait "$errata_proofs"
+    cat build/ci-errata-proofs.log
+    grep -q '^proofs 0$' build/ci-errata-proofs.log && grep -q '^bad inputs 0$' build/ci-errata-proofs.log
+}
+step errata-mutant-proofs errata_proofs
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

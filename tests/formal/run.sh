@@ -6,10 +6,12 @@
 #
 # Usage, from the repository root:
 #   tests/formal/run.sh [--bmc DEPTH | --deep DEPTH] PROOF [FOLDER] [NAME=VALUE ...]
-# PROOF is counters_write, order_link or release_issue. NAME=VALUE pairs
+# PROOF is counters_write, order_link, release_issue, or for release 3.0's
+# RTL errata_counters_write or errata_order_link. NAME=VALUE pairs
 # become defines in front of the checks. --bmc searches for a trace from
 # reset up to DEPTH cycles instead of proving, --deep does the same on the
-# AIG engine for long traces. Both always exit nonzero.
+# AIG engine for long traces. Both always exit nonzero. PROOF_RTL names
+# another RTL folder, such as a release's patched copy.
 
 set -eu
 
@@ -35,11 +37,14 @@ fi
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
+rtl=$(cd "${PROOF_RTL:-$root/rtl}" && pwd)
 
 case $proof in
     counters_write) unit=cqw_counters ;;
     order_link)     unit=cqw_order ;;
     release_issue)  unit=cqw_release ;;
+    errata_counters_write) unit=cqw_counters ;;
+    errata_order_link)     unit=cqw_order ;;
     *)
         echo "unknown proof: $proof" >&2
         exit 2
@@ -56,7 +61,7 @@ if [ -d "$folder" ] && [ -n "$(ls -A "$folder")" ] && [ ! -f "$folder/checks.svh
 fi
 rm -rf "$folder"
 mkdir -p "$folder/rtl"
-cp "$root"/rtl/*.sv "$folder/rtl/"
+cp "$rtl"/*.sv "$folder/rtl/"
 cp "$here/$proof.sby" "$here/$proof.svh" "$here/free_models.sv" "$folder/"
 
 {
@@ -67,10 +72,10 @@ cp "$here/$proof.sby" "$here/$proof.svh" "$here/free_models.sv" "$folder/"
 } > "$folder/checks.svh"
 
 # Put the include in front of the unit's last endmodule
-awk -v last="$(grep -n '^endmodule' "$root/rtl/$unit.sv" | tail -1 | cut -d: -f1)" '
+awk -v last="$(grep -n '^endmodule' "$rtl/$unit.sv" | tail -1 | cut -d: -f1)" '
     NR == last { print "`include \"checks.svh\"" }
     { print }
-' "$root/rtl/$unit.sv" > "$folder/rtl/$unit.sv"
+' "$rtl/$unit.sv" > "$folder/rtl/$unit.sv"
 
 # Bounded search, for traces deeper than the proof
 if [ -n "$bmc_depth" ]; then
