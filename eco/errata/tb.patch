@@ -823,6 +823,132 @@
          final_checks();
      endtask
  
+@@ -3583,12 +4222,124 @@
+         expect_depth(queue, 0);
+     endtask
+ 
++    // Third promotion register. Four queues each hold a head and an
++    // unlinked tail on even slots. The heads drain 3, 2 and 2 cycles apart
++    // and issue directly, as fast as the three open jobs allow, while two
++    // closes to idle queues append beside the last two issues. The even
++    // message-state bank is then busy in every cycle, and the third tail's
++    // promotion waits beside the first two.
++    localparam int PROMOTION_SLOT = 100;
++
++    task automatic promotion_round(int queue_list [$], int round, int lead, int offset);
++        message          heads [$];
++        message          tails [$];
++        message          closes [$];
++        longint unsigned start;
++
++        // Heads, tails and the closes' payload
++        for (int i = 0; i < 10; i++) begin
++            int     slot  = PROMOTION_SLOT + 2 * i;
++            int     queue = (i < 8) ? queue_list[(i / 2 + round) % 4] : queue_list[i - 4];
++            message msg;
++            get_given_slot(slot);
++            msg = model::new_message(slot, queue, 0);
++            void'(model::add_write(msg, 1, 0));
++            hold_response[slot] = 1;
++            hold_after[slot]    = 0;
++            if (i < 8) begin
++                model::send_message(msg);
++                if (i % 2 == 0) begin
++                    heads.push_back(msg);
++                end else begin
++                    tails.push_back(msg);
++                end
++            end else begin
++                model::claim_slot(msg);
++                model::send_write(msg.writes[0]);
++                closes.push_back(msg);
++            end
++        end
++        foreach (tails[i]) begin
++            wait_until_accepted(tails[i], 2000);
++        end
++        foreach (closes[i]) begin
++            while (!closes[i].writes[0].performed) begin
++                @(core_edge);
++            end
++        end
++        wait_cycles(8);
++
++        // Burst of direct issues beside two closes. The bench cannot see
++        // the promotions, so the caller sweeps the lead and the closes over
++        // the cycles around the burst.
++        start = cycle;
++        foreach (closes[i]) begin
++            model::send_completion(closes[i], start + longint'(offset + 2 * i));
++        end
++        foreach (heads[i]) begin
++            hold_response[heads[i].slot] = 0;
++            wait_cycles(i == 0 ? lead : 2);
++        end
++        foreach (heads[i]) begin
++            wait_until_released(heads[i], 2000);
++        end
++        foreach (closes[i]) begin
++            wait_until_accepted(closes[i], 2000);
++        end
++        wait_cycles(40);
++
++        // Promoted tails released
++        foreach (tails[i]) begin
++            hold_response[tails[i].slot] = 0;
++        end
++        foreach (closes[i]) begin
++            hold_response[closes[i].slot] = 0;
++        end
++        foreach (tails[i]) begin
++            wait_until_credited(tails[i], 4000);
++        end
++        foreach (closes[i]) begin
++            wait_until_credited(closes[i], 4000);
++        end
++    endtask
++
++    // Each round moves every pair to the next queue. A lost promotion then
++    // leaves the tail's word naming its previous queue, and its completion
++    // goes to that queue's ring.
++    task automatic case_third_promotion();
++        int queue_list [$];
++        int round = 0;
++        for (int i = 0; i < 6; i++) begin
++            queue_list.push_back((40 + i) % num_queues);
++            setup_queue(queue_list[i], ring_base(queue_list[i], 0), 4, 0, 1, 0);
++        end
++        bridge_fixed(1, 1);
++        for (int lead = 3; lead <= 4 && fail_count == 0; lead++) begin
++            for (int offset = 0; offset <= 12 && fail_count == 0; offset++) begin
++                promotion_round(queue_list, round, lead, offset);
++                round++;
++            end
++        end
++    endtask
++
+     task automatic test_cases();
+-        int writes = 65540;
++        int    writes = 65540;
++        string part   = "";
+         void'($value$plusargs("long_writes=%d", writes));
++        void'($value$plusargs("part=%s", part));
+         setup_events(EVENT_BASE, 4, 0);
++
++        // +part=promotion runs the third promotion case alone
++        if (part == "promotion") begin
++            case_third_promotion();
++            final_checks();
++            return;
++        end else if (part != "") begin
++            model::fail($sformatf("cases has no part %s", part));
++        end
+         case_ordered_entries();
+         case_depth_after_setup();
++        case_third_promotion();
+         case_payload_stream();
+         case_long_message(writes);
+         final_checks();
 --- a/tb/cqw_tb_transport.sv
 +++ b/tb/cqw_tb_transport.sv
 @@ -199,10 +199,15 @@
