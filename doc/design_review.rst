@@ -39,7 +39,7 @@ clean checkout and signed it off, and S3 that of run r25, one clean-checkout
 ``make signoff`` of all three releases. Findings B3, B4 and D1 to D4 take
 those of release 2.1's whole sign-off of commit 581c1c6 (run r28) and of
 runs r26 and r27, and B5 to B7 those of release 3.0's whole sign-off (run
-r29) and clean-checkout ``make signoff`` (run r30).
+r31) and clean-checkout ``make signoff`` (run r32).
 
 2. Findings
 ===========
@@ -567,7 +567,7 @@ fix and the test or run that covers it.
      - bench run errors, part credit_wait (14 cases), which must fail on
        release 2.1's RTL at 128 and 512 queues; planted fault
        credit_transfer.
-     - closed in release 3.0 (runs r29 and r30); open on releases 1.0 to
+     - closed in release 3.0 (runs r31 and r32); open on releases 1.0 to
        2.1
    * - B6
      - Payload writes of one beat behind a 64-beat burst fill the host
@@ -578,12 +578,15 @@ fix and the test or run that covers it.
        Releases 1.0 to 2.1.
      - serious
      - Release 3.0: the write-order record holds 134 writes, more than
-       staging can hold, so AWs leave as soon as they are offered.
+       staging can hold, so AWs leave as soon as they are offered. Payload
+       AWs are held while two release writes wait for their beats and a
+       third waits for its AW, so release writes keep their turn.
      - stress run, part payload_rate (three patterns of 3,000 beats),
-       which must fail on release 2.1's RTL; planted fault order_depth.
-     - closed in release 3.0 (runs r29 and r30), where the fix makes bench
-       run cut_access fail at seeds 6 and 10 of the regression (run r30);
-       open on releases 1.0 to 2.1
+       which must fail on release 2.1's RTL, and part release_share
+       (completions beside a payload stream); planted faults order_depth
+       and release_share.
+     - closed in release 3.0 (runs r31 and r32); open on releases 1.0 to
+       2.1
    * - B7
      - An uncorrectable error in the store's queue field sends the
        completion to another queue's ring, moves that queue's index and
@@ -597,5 +600,5 @@ fix and the test or run that covers it.
      - bench run errors, part field_error (double flips at 576 to 584),
        which must fail on release 2.1's RTL at 128 and 512 queues; planted
        fault queue_copy.
-     - closed in release 3.0 (runs r29 and r30); open on releases 1.0 to
+     - closed in release 3.0 (runs r31 and r32); open on releases 1.0 to
        2.1

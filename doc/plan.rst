@@ -1731,10 +1731,8 @@ patch that adds their tests.
   release writes wait. Its oldest entry stands in a register of its own, so
   the 134-way read has a whole cycle and stays off the W path. While two
   release writes wait for their beats and a third waits for its AW, payload
-  AWs are held. Without that hold, payload writes granted meanwhile put the
-  whole staging buffer behind each pair of release writes, and under a
-  payload stream the completions fell far behind (one in 65 cycles
-  instead of one beside each payload write).
+  AWs are held. Without that hold, payload writes granted meanwhile would
+  put the whole staging buffer ahead of each pair of release writes.
 * Erratum B7. A release took its queue number and arm bit from the store's
   corrected field, which an uncorrectable error makes wrong. The order unit
   now writes each slot's queue and arm bit into unused bits of its

@@ -852,7 +852,9 @@ change.
   every check until its credit transfer: a payload write to it is code 1
   and a completion code 2, and it is credited once.
 * Erratum B6. Payload writes of any mix of lengths 1 to 64 are taken at one
-  beat per cycle with ``m_axi_awready`` and ``m_axi_wready`` high.
+  beat per cycle with ``m_axi_awready`` and ``m_axi_wready`` high, and
+  release writes keep their turn on the AW channel beside a payload
+  stream.
 * Erratum B7. A completion whose stored queue or arm field is
   uncorrectable is written to its own queue at that queue's producer
   index, and no other queue changes.
@@ -884,18 +886,19 @@ The following table gives the inputs of release 3.0.
 eight threads. The configuration's ``[frozen]`` table keeps ``ports``,
 ``pins``, ``pin_order`` and ``outline`` from release 2.0's final DEF, which
 release 2.1 kept. Its faults take out each of the three fixes alone
-(``credit_transfer``, ``order_depth``, ``queue_copy``), beside the five of
-release 2.1.
+(``credit_transfer``, ``order_depth``, ``queue_copy``) and the hold of
+payload AWs while a release write waits (``release_share``), beside the
+five of release 2.1.
 
-.. figure:: ../runs/r29_final.png
+.. figure:: ../runs/r31_final.png
    :width: 600px
 
-   Routed layout of release 3.0, run r29.
+   Routed layout of release 3.0, run r31.
 
 5.2 Tests of the Errata
 -----------------------
 
-The bench keeps its twelve runs, and the new cases are parts of two of
+The bench keeps its twelve runs, and the new cases are parts of three of
 them, each of which ``+part=NAME`` runs alone.
 
 .. list-table::
@@ -921,6 +924,21 @@ them, each of which ``+part=NAME`` runs alone.
        twelve one-beat writes, runs of 9 to 40 one-beat writes behind each
        64-beat write, and random lengths 1 to 64, each over 3,000 beats,
        with ``pay_ready`` and W checked on every cycle.
+   * - ``stress``, ``release_share``
+     - One-beat payload writes offered on every cycle with ``m_axi_wready``
+       high half the time, so staging stays full, and sixteen completions
+       without payload to four queues. Each completion must reach AW
+       within 134 + 15 + 2 x 16 = 181 W beats of its acceptance: the
+       write-order record, the release latency, and one release and one
+       payload write for each earlier completion.
+   * - ``cases``, ``promotion``
+     - Four queues each hold a head and an unlinked tail on even slots.
+       The heads drain 3 or 4, 2 and 2 cycles apart while two completions
+       to idle queues append beside them, so the even message-state bank
+       has no free cycle and three promotions wait. The closes are swept
+       over 13 offsets and every pair moves to the next queue each round,
+       so a lost promotion writes a completion to the previous queue's
+       ring.
 
 ``make errata-bench-base`` runs the three parts on release 2.1's RTL with
 release 3.0's bench, at 128 and 512 queues, and requires each to fail. On
@@ -935,11 +953,11 @@ check of a refused queue number runs only below 512.
 5.3 Sign-off
 ------------
 
-Release 3.0's whole sign-off of commit 2669316's sources, with
+Release 3.0's whole sign-off of commit 29cd10b's sources, with
 ``--record``, ended ``SIGNOFF PASS cqw-errata: 31 passed; not applicable:
 antenna, levels, record`` and wrote its 30 figures to the run record (run
-r29). Its own checks passed, 0 of 7 failed: the six of every release and
-the spare check (106 groups, worst reach 24.68 um). The following table
+r31). Its own checks passed, 0 of 7 failed: the six of every release and
+the spare check (98 groups, worst reach 24.53 um). The following table
 gives its targets against its figures.
 
 .. list-table::
@@ -955,75 +973,69 @@ gives its targets against its figures.
      - sign-off frozen
    * - Setup at SS / hold at SS, TT, FF
      - slack at least 0
-     - +21.6 ps / +23.7, +12.0, +4.3 ps
+     - +36.2 ps / +23.9, +13.7, +7.5 ps
      - sign-off slack
    * - Utilization at placement
      - 52% +- 3
      - 53.5%
      - own check utilization
    * - Planted faults (releases 1.1 and 2.1's five, each of B5 to B7's
-       fixes out)
+       fixes out, the hold of payload AWs out)
      - each caught
-     - 8 of 8
+     - 9 of 9
      - sign-off faults
    * - Payload writes of lengths 1 to 64
      - one beat per cycle
      - every offered beat taken, W busy every cycle
      - bench (stress, payload_rate)
+   * - Completion writes beside a payload stream
+     - AW within 181 W beats of acceptance
+     - 148
+     - bench (stress, release_share)
    * - Sustained rate, release latency, queue command
      - 3,000 cycles, 15, 26
      - 3,000, 14, 26
      - bench
    * - Timing model of the block
      - within 5% or 10 ps of flat timing
-     - 0.89 ps at most over 72 ports
+     - 0.81 ps at most over 72 ports
      - ``make errata-views-compare``
 
-The bench's twelve runs took 45 s under sign-off, over the 40 s of the
-Cupid-CQW Specification, section 9.1, because of the new parts; sign-off
-notes that this slows its gate-level and mutant runs, which passed. In run r30, ``make signoff`` from a clean checkout of commit 4940f15
-rebuilt the same final DEF, passed the release bars (``SIGNOFF PASS
-cqw-errata: 32 passed``, ``record`` 32 of 32) and its own checks again.
+The bench's twelve runs took 37 s under sign-off, inside the 40 s of the
+Cupid-CQW Specification, section 9.1. Release 3.0's LEF equals release
+2.0's (1,974 pins) and the pin order of its final DEF passes the check
+against the integration notes' tables.
 
 5.4 Open Items
 --------------
 
 * Erratum B2 stays: its fix is not among the errata that release 3.0
   takes.
-* The seed regression fails bench run cut_access at seeds 6 and 10 of 20
-  on release 3.0, which pass on release 2.1 (run r30). Both stop in the
-  run's first case, a control reset during traffic, which waits for a
-  cycle with beats, completions and a credit under way: at both seeds none
-  came within the bench's 1,792 cycles, and at seed 10 the credits had
-  also stopped 52 cycles before the reset. With erratum B6's fix taken out the
-  two seeds pass. The fix lets payload AWs run up to 134 writes ahead of
-  their W beats, and W beats follow AW order, so under payload traffic a
-  completion's W beat, and the credit after its response, wait behind the
-  payload writes granted before it. The release latency, measured to the
-  completion's AW, is unchanged. The failing runs stay in the regression
-  as a miss; whether the completion's W beat needs a bound, or the bench's
-  wait a derived figure, is open.
-* Hold at FF is +4.3 ps, on a scan path between two staging registers
-  (``write_beat[133]`` to ``skid_beat[200]``).
-* The order unit's third promotion register was never needed in
-  simulation (at most two waited). It rests on an argument over the
-  cycles of the message-state banks and an assertion, not on a proof, and
-  sign-off's mutant 97, which stops its load, survives the bench (run
-  r29). A test that fills it, or a proof that it is never needed, is owed.
-* Sign-off's mutants 101 and 104 survive as on earlier releases; ``make
-  mutant-proofs`` proves them on release 1.0's RTL and was not run again
-  on release 3.0's changed counters and order unit.
+* The case that fills the order unit's third promotion register (cases,
+  ``promotion``) fills it in only 2 of its 26 rounds. A change of release
+  latency, close latency or the bridge's timing could move the window
+  without any failure, and the bench cannot see the register. A fourth
+  waiting promotion is held impossible by an argument over the bank
+  cycles and an assertion, not by a proof.
+* Sign-off's control mutants 101 and 104 survive. ``make
+  errata-mutant-proofs`` proves both equivalent on release 3.0's counters
+  and order unit, with the assumptions of release 1.0's proofs and one
+  more, read from the RTL and not proved: an append to an empty list never
+  names a slot that still has a live link.
 * ``S_STATUS`` can read 3 for up to two cycles after a slot's credit
   transfer, because a query reads the state through the count pipeline
   with the credits of the last two cycles.
 * After a reset or a pause, W idles while the first long write arrives
   behind too little backlog (up to about 68 cycles), since a payload AW
   leaves only after the write's last beat.
-* Cases 4 to 6 and 12 of ``credit_wait`` and the random-length pattern of
-  ``payload_rate`` also pass on release 2.1: they guard the fixes rather
-  than show the faults. The position of the sweep around ``crd_valid`` is
-  printed and not asserted, double flips of the closed bit (586) are not
-  tested, and the rate check ends at the last payload beat.
+* Cases 4 to 6 and 12 of ``credit_wait``, the random-length pattern of
+  ``payload_rate``, and the parts ``release_share`` and ``promotion``
+  pass on release 2.1: they guard the fixes rather than show release
+  2.1's faults. The planted fault ``release_share`` and sign-off's mutant
+  97 are seen to fail the last two. The position of the
+  sweep around ``crd_valid`` is printed and not asserted, double flips of
+  the closed bit (586) are not tested, and the rate check ends at the last
+  payload beat.
 
 6. Open Items of Every Release
 ==============================

@@ -347,3 +347,14 @@ standard cells, taps and macros.
      - 0
      - 43,541
      - ``r30_make_signoff.rst``
+   * - r31
+     - release 3.0, payload AWs held while a release write waits
+     - layout from synthesis to GDS and whole sign-off of 29cd10b's sources
+       with ``--record``, SIGNOFF PASS (faults 9 of 9), own checks 7 of 7
+     - +36.2
+     - 0
+     - 7.5
+     - 12 gcell edges
+     - 0
+     - 43,379
+     - ``r31_release30_share.rst``

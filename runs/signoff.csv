@@ -63,19 +63,19 @@ cqw-errata,bench_kmsg_cycles,3000
 cqw-errata,bench_kmsg_even_slots_cycles,3000
 cqw-errata,bench_kmsg_one_queue_cycles,3000
 cqw-errata,bench_release_cycles,14
-cqw-errata,cell_area_um2,17650.5
+cqw-errata,cell_area_um2,17488
 cqw-errata,core_area_um2,75875.8
 cqw-errata,die_area_um2,77576.4
 cqw-errata,excepted_endpoints,116
 cqw-errata,exceptions,15
-cqw-errata,hold_slack_ns,0.00426
+cqw-errata,hold_slack_ns,0.007483
 cqw-errata,max_delays_ns,13.75
 cqw-errata,period_ns,1.25
-cqw-errata,power_mw,136.373
-cqw-errata,setup_slack_ns,0.021592
-cqw-errata,synth_cells,77439
-cqw-errata,timed_endpoints,83133
-cqw-errata,wire_length_um,1.30745e+06
+cqw-errata,power_mw,136.197
+cqw-errata,setup_slack_ns,0.036174
+cqw-errata,synth_cells,76613
+cqw-errata,timed_endpoints,83101
+cqw-errata,wire_length_um,1.29734e+06
 cqw-hysteresis,bench_kmsg_cycles,3000
 cqw-hysteresis,bench_kmsg_even_slots_cycles,3000
 cqw-hysteresis,bench_kmsg_one_queue_cycles,3000
