@@ -1759,8 +1759,8 @@ Release 3.0 is signed off at release 1.0's limits with its own
 configuration (``signoff/cqw-errata.toml``). Its ``[frozen]`` table starts
 from release 2.0's final DEF, whose interface release 2.1 kept, and keeps
 the ports, pin shapes, pin order and outline. Its faults take out each of
-the three fixes alone, beside those of releases 1.1 and 2.1. The bench's
-new parts must fail on release 2.1's RTL at 128 and 512 queues (``make
-errata-bench-base``) and pass on release 3.0 at both (``make errata-bench``
-and ``make errata-bench-512``). The new parts make the twelve runs take
-about 45 seconds under sign-off, over the 40 of section 9.1.
+the three fixes alone, and the hold of payload AWs beside waiting release
+writes, beside those of releases 1.1 and 2.1. The bench's parts for the
+three faults must fail on release 2.1's RTL at 128 and 512 queues (``make
+errata-bench-base``), and every part must pass on release 3.0 at both
+(``make errata-bench`` and ``make errata-bench-512``).
