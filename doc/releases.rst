@@ -1004,7 +1004,13 @@ gives its targets against its figures.
 The bench's twelve runs took 37 s under sign-off, inside the 40 s of the
 Cupid-CQW Specification, section 9.1. Release 3.0's LEF equals release
 2.0's (1,974 pins) and the pin order of its final DEF passes the check
-against the integration notes' tables.
+against the integration notes' tables. In run r32, ``make signoff`` from
+a clean checkout of commit ef1f02e rebuilt the same final DEF, passed the
+regression (1,200 of 1,200), the release bars (``SIGNOFF PASS cqw-errata:
+32 passed``, ``record`` 32 of 32) and its own checks. Its mutant check,
+with the bench's case that fills the third promotion register, caught 18
+of 20 control mutants (90%), and the twelve runs took 39.6 s under
+sign-off.
 
 5.4 Open Items
 --------------
@@ -1099,11 +1105,11 @@ final DEF equals run r24's, since it is release 3.0's frozen reference. It
 then runs release 3.0's whole ``signoff`` run with ten cores
 (``SIGNOFF_JOBS``) and its own checks. Logs are written to
 ``build/signoff``. ``ERRATA_SIGNOFF_ARGS`` passes options such as
-``--record`` or ``--release`` to the sign-off run. From a clean checkout of commit 4940f15 it took 1 h 21 min 33 s in run
-r30: both layouts rebuilt as in runs r29 and r24, release 3.0 ended
-``SIGNOFF PASS`` under its release bars with its own checks passed, and the
-regression passed 1,198 of 1,200 runs, so the command ended with an error
-(section 5.4).
+``--record`` or ``--release`` to the sign-off run. From a clean checkout
+of commit ef1f02e it took 1 h 17 min 1 s in run r32: both layouts rebuilt
+as in runs r31 and r24, the regression passed 1,200 of 1,200 runs, and
+release 3.0 ended ``SIGNOFF PASS`` under its release bars with its own
+checks passed.
 
 Releases 1.0 to 2.1 are built and signed off by ``make signoff`` at commit
 ba20800, which took 2 h 54 min 57 s from a clean checkout in run r28, every
@@ -1122,13 +1128,12 @@ stage and the stitched chains with its checks, the spare check and its
 rejection of a bad input, the equivalence of that netlist with the patched
 RTL and the early constraint check, every bench run at seeds 1 to 5 on the
 five releases' descriptions, the floorplan check's and the pin-order
-generator's rejection of their bad inputs, and the proofs of the two
-surviving mutants with their rejection of bad inputs. ``make signoff``
-runs ``make regress`` at seeds 1 to 20 instead. CI's twelve steps passed in 15 min 36 s in a
-rehearsal with an empty HOME on a clean checkout of commit 23adfe6, beside
-run r30's sign-off on ten cores. A rehearsal of the commit before it,
-4940f15, failed the spare check and its bad input, which then read the
-stitched global placement (run r29's record, section 4).
+generator's rejection of their bad inputs, and the proofs of the
+surviving mutants on release 1.0's and release 3.0's RTL with their
+rejection of bad inputs. ``make signoff`` runs ``make regress`` at seeds 1
+to 20 instead. CI's thirteen steps passed in 14 min 21 s in a rehearsal
+with an empty HOME on a clean checkout of commit 5988d8b, beside run r32's
+sign-off on ten cores.
 
 7.3 Make Targets of Each Release
 --------------------------------
@@ -1196,8 +1201,11 @@ at commit ba20800.
        netlist after that stage against the patched RTL, the early check
    * - ``make errata-bench``, ``make errata-bench-512``, ``make
        errata-bench-base``
-     - release 3.0's bench at 128 and 512 queues, and its new parts on
-       release 2.1's RTL, where each must fail
+     - release 3.0's bench at 128 and 512 queues, and its parts for
+       errata B5 to B7 on release 2.1's RTL, where each must fail
+   * - ``make errata-mutant-proofs``, ``make errata-mutant-proofs-bad``
+     - the proofs of the surviving control mutants on release 3.0's RTL,
+       and their bad inputs, where each must fail
    * - ``make errata-views``, ``make errata-views-compare``, ``make
        errata-views-same``
      - release 3.0's hand-off views, its slow model against flat timing,

@@ -358,3 +358,16 @@ standard cells, taps and macros.
      - 0
      - 43,379
      - ``r31_release30_share.rst``
+   * - r32
+     - release 3.0
+     - clean-checkout ``make signoff`` of ef1f02e in 1 h 17 min: DEFs of
+       releases 3.0 and 2.0 unchanged, regression 1,200 of 1,200, SIGNOFF
+       PASS under the release bars (record 32 of 32, control mutants 90%),
+       own checks passed
+     - +36.2
+     - 0
+     - 7.5
+     - n/a (same route as r31)
+     - 0
+     - 43,379
+     - ``r32_make_signoff.rst``
