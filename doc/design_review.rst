@@ -252,8 +252,9 @@ fix and the test or run that covers it.
      - After a completion has waited 16 cycles, ``pay_ready`` and
        ``m_axi_bready`` are held low until it has entered (Interface
        Definition, section 5.4).
-     - bench run stress: one-beat writes on every cycle, each completion
-       written within 40 cycles.
+     - bench run cases: a stream of one-beat writes to one slot, with
+       three completions to another queue every 500 writes, each written
+       within 80 cycles of its acceptance.
      - closed: cases run passes
    * - C4
      - Trim written twice leaves the control toggle at 0. A sensor reset

@@ -411,11 +411,17 @@ slot, and no credit is sent for a slot that has not been released.
 --------------------------
 
 The following figures hold with ``m_axi_awready``, ``m_axi_wready`` and
-``crd_ready`` high, no other release waiting and no queue command pending in
-the core. From release 2.1 a pending queue command holds back the next
-release's store read until the command has entered the context stage
+``crd_ready`` high, no other release waiting, no queue command pending in
+the core, and no payload write or write response of another slot entering
+the count pipelines. From release 2.1 a pending queue command holds back the
+next release's store read until the command has entered the context stage
 (section 6.3), which adds at most 8 cycles to a release that is ready while
-it waits, so its latency is then at most 23 cycles.
+it waits, so its latency is then at most 23 cycles. Payload writes and write
+responses enter the count pipelines before a close (section 5.4). Beside
+them the completion's close waits up to 16 cycles before ``pay_ready`` and
+``m_axi_bready`` are held low, and up to 3 more cycles while the hold takes
+effect and the beats and responses already accepted are counted. This adds
+at most 19 cycles to the release latency, so it is then at most 34 cycles.
 
 .. list-table::
    :header-rows: 1

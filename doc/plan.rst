@@ -707,7 +707,12 @@ contention.
 Two waits can add a cycle each when other traffic is present. A close waits
 one cycle behind a close that entered the order pipeline in the cycle
 before, and a direct issue waits one cycle behind a release that started in
-the cycle before. The worst case is then 15 cycles. A slot that drains while
+the cycle before. The worst case is then 15 cycles. Payload writes and
+write responses of other slots enter the count pipelines before a close
+(section 3.4). Beside a stream of them the close waits up to 19 cycles,
+16 until ``pay_ready`` and ``m_axi_bready`` are held low and 3 while the
+hold takes effect, so the release latency is then at most 34 cycles
+(Cupid-CQW Interface Definition, section 4.7). A slot that drains while
 another slot of its queue is head adds only that slot's release. The store
 read rests on the typical-only macro view, and the two-cycle read and the
 transport cycle are estimates until sign-off timing confirms them.
@@ -1371,11 +1376,15 @@ reference model's checks included), and on the synthesized and the final
 netlist from three random starts and from all ones (gate-level
 simulation, 24 of 24 items).
 
-In the ``stress`` run, every completion must be written within 40 cycles of
-the later of its acceptance and its last payload response. The bound is
-16 cycles of waiting, up to 3 cycles for beats and responses already
-accepted, the 13 cycles of section 5.2 and one payload AW at the host port,
-33 cycles in all, rounded up.
+In the ``cases`` run, a stream of one-beat payload writes to one slot is
+offered with up to three writes waiting, and every 500 writes three
+one-write messages go to a second queue. Each of their completions must be
+written within 80 cycles of its acceptance. Beside such a stream a close
+waits up to 19 cycles to enter the count pipelines, 16 cycles of waiting
+and up to 3 cycles for beats and responses already accepted (Cupid-CQW
+Interface Definition, section 4.7). The limit of 80 cycles also allows for
+each message's own payload response and for the releases ahead of it in its
+queue; it is not derived from the pipeline.
 
 9.2 Models
 ----------
