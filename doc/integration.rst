@@ -304,9 +304,9 @@ in any order and return responses in any order. The block relies on this
 for the order of completion and event entries in host memory, because the
 completions of one queue carry different IDs (Cupid-CQW Interface
 Definition, section 4.3). W beats follow the order of their AW transfers,
-and a W beat is never presented before its AW. Up to 134 AW transfers can
-run ahead of their W beats, so a bridge that takes fewer must hold
-``m_axi_awready`` low until it can take another.
+and a W beat is never presented before its AW. Up to 135 AW transfers can
+run ahead of the transfers of their last W beats, so a bridge that takes
+fewer must hold ``m_axi_awready`` low until it can take another.
 
 4.3 Transport Engine
 --------------------

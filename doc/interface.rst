@@ -326,8 +326,10 @@ The W beats of all writes appear in the order of their AW transfers, without
 gaps inside a burst when ``m_axi_wready`` is high. A W beat is never
 presented before the AW transfer of its write has been presented; the two
 may be presented in the same cycle. Up to 134 writes can have their AW
-transfers presented ahead of their W beats, at most two of them release
-writes.
+transfers presented before their last W beat is presented, at most two of
+them release writes. Up to 135 writes can have their AW transfers presented
+before their last W beat is taken, at most three of them release writes,
+since the W output register holds the last beat of one write more.
 
 When payload and release writes both wait, the AW channel takes them
 alternately, one whole write each. While two release writes wait for their

@@ -1029,10 +1029,13 @@ sign-off.
   more, read from the RTL and not proved: an append to an empty list never
   names a slot that still has a live link.
 * The limit of ``release_share``, 134 + 15 + 2 x 16 = 181 W beats, takes
-  15 cycles for the release latency. Beside the part's payload stream the
-  close can wait up to 19 cycles more to enter the count pipelines
-  (Cupid-CQW Interface Definition, section 4.7), and a W beat can be taken
-  in each of them, so the limit is not a proved bound on a correct design.
+  15 cycles for the release latency and counts the 134 writes of the
+  write-order record, as the part's own comment does. Beside the part's
+  payload stream the close can wait up to 19 cycles more to enter the
+  count pipelines (Cupid-CQW Interface Definition, section 4.7), and a W
+  beat can be taken in each of them. The beat waiting in the W output
+  register at the completion's acceptance is not counted either (section
+  4.3). The limit is therefore not a proved bound on a correct design.
   The part's worst is 148 beats (run r31).
 * ``S_STATUS`` can read 3 for up to two cycles after a slot's credit
   transfer, because a query reads the state through the count pipeline
